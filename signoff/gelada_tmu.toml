@@ -1,0 +1,29 @@
+include = "signoff/gelada_tmu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/gelada_tmu.v"
+def = "build/flow/results/asap7/gelada_tmu/base/6_final.def"
+gds = "build/flow/results/asap7/gelada_tmu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 8 chains stitched after the floorplan, so the RTL has scan ports with outputs tied low"
