@@ -287,14 +287,17 @@ Reset
 -----
 
 ``rst_n`` is sampled at every rising edge. Its minimum length is 4 cycles, that
-is 4 consecutive edges at which it is low. Let edge k be the first edge with
-``rst_n`` low and edge m the first edge after it with ``rst_n`` high.
+is 4 consecutive edges at which it is low. Cycle c is the clock period that ends
+with edge c, so a transfer in cycle c happens at edge c. Let edge k be the first
+edge with ``rst_n`` low and edge m the first edge after it with ``rst_n`` high.
 
 - From cycle k + 2 until cycle m + 1, ``reqN_ready``, ``retN_valid``,
   ``fill_req_valid`` and ``fill_rsp_credit`` are low and ``fill_rsp_valid`` is
   ignored.
-- Packets accepted before cycle k + 2, every result not yet delivered and every
-  line request and response in flight are dropped. Every descriptor returns to
+- Every quad accepted before cycle k + 2 whose result has not been delivered by
+  the end of cycle k + 1 is dropped and is never answered, and so is every line
+  request and response in flight. A descriptor write accepted before cycle k + 2
+  is lost with the table. Every descriptor returns to
   zero, and the cache is emptied.
 - ``reqN_ready`` may be high again from cycle m + 2, and a packet can then be
   taken in that same cycle.
