@@ -223,8 +223,8 @@ the cache being invisible except in timing.
      - outcome
    * - two or more heads with equal coordinates and descriptor index in one
        cycle
-     - they may share one lookup; each gets its own result on its own port, in
-       the same cycle
+     - they share one lookup when one of them leads a new lookup; each gets its
+       own result on its own port, all in the same cycle
    * - a quad equal to one still in flight
      - it may attach to the earlier lookup, unless its port already waits for
        that lookup, in which case it takes a lookup of its own; either way its
@@ -337,9 +337,9 @@ Performance
 
 A quad becomes a lookup unless it shares or attaches to another. A repeat can
 attach while its original is among the 4 most recent lookups and was created at
-most 6 unstalled cycles before it. A quad whose four footprints need more than
-four distinct lines is split into four single-pixel lookups, and only one split
-quad is in flight at a time. Two pixels of one pass (pixels 0 and 1, or 2 and 3)
+most 6 unstalled cycles before it. A quad whose texels span more than two tile
+columns or more than two tile rows is split into four single-pixel lookups, and
+only one split quad is in flight at a time. Two pixels of one pass (pixels 0 and 1, or 2 and 3)
 that need different words of one bank cost one extra cycle.
 
 Test ports

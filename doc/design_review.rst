@@ -1,0 +1,186 @@
+GELADA-TMU design review
+========================
+
+The plan was reviewed twice before design work, against the requirements and
+the plan alone, by working concrete cases through it. Rows R1 to R10 come from
+the first review and S1 to S4 from the second. Rows T1 to T4 were found while
+the specification was written, by the same method. Each fix is stated in the
+specification. Severity is high where the block hangs or returns wrong data,
+and medium where a budget, the floorplan or a stated figure fails. Every cover
+is planned until its run exists, and the run table records it then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A result for cores 0 and 1 is loaded while core 1 is not ready, and the
+       stall freezes the return registers with the pipeline. The result is
+       shown again after core 0 took it, or the next result overwrites it.
+     - high
+     - Port registers sit outside the stall, ``retN_valid`` is high only in
+       the delivery cycle, and the return cause is computed a cycle ahead from
+       ``retN_ready``.
+     - +test=backpressure, +test=merges (planned)
+   * - R2
+     - Every pending entry waits on line C of set S. Lookup L hits both ways
+       of S, misses line D and stalls on the full buffer. C may not replace a
+       way that L has hit, so no entry completes and the stall never ends.
+     - high
+     - Capture is separate from install and never waits. An install that finds
+       both ways protected during the stall drops the line after capture. A
+       lookup requests lines only once it holds an entry.
+     - protocol models, +test=pending (planned)
+   * - R3
+     - Lookup T reads set S, and during the following stall line A is
+       installed into way 1 over line V. T then hits V and reads A's words, or
+       misses A and requests it again, so A ends up in both ways.
+     - high
+     - Each install's set, way, tag and valid bit are forwarded to every tag
+       read taken before the write and not yet compared.
+     - protocol models, +test=misses (planned)
+   * - R4
+     - Beat 0 of line A is written into way 1 while V's tag is still valid,
+       and the L1 pauses before beat 1. A hit on V reads A's words for rows 0
+       and 1.
+     - high
+     - A line is installed only when both beats are in the fill buffer, in two
+       consecutive bank cycles, and the first cycle clears the victim's valid
+       bit.
+     - +test=misses, with random gaps between beats and hits on the victim
+       (planned)
+   * - R5
+     - With the buffer full, lookup M waits in TCMP for line A. A arrives and
+       completes entry P. M takes P's entry, and M's capture of A overwrites
+       P's words before P launches.
+     - high
+     - A complete entry moves into a launch register in the cycle of the swap,
+       so a new lookup always writes into an empty entry.
+     - protocol models, +test=pending (planned)
+   * - R6
+     - The L1 holds credits and owes responses when ``rst_n`` falls. Beats are
+       lost during reset, credit pulses after it give the L1 more credits than
+       slots, and an old response is installed as a new line.
+     - high
+     - The fill link is reset with the block. The L1 returns to 4 credits and
+       drops its responses while ``rst_n`` is low, the block ignores
+       ``fill_rsp_valid`` then, and pulses no credit after reset.
+     - +test=reset (planned)
+   * - R7
+     - Cores 0 and 1 share a result. Core 0 is ready at even edges and core 1
+       at odd edges, so they are never ready together, and the return stall
+       holds all four cores forever.
+     - high
+     - Once ``retN_ready`` is high, it stays high until a result is delivered
+       on port N.
+     - assertion on the core models, +test=backpressure, +test=random
+       (planned)
+   * - R8
+     - The second pass leaves FV a cycle after the first, and a first pass at a
+       tile corner needs all four tags, so a hit takes 13 or 14 cycles, not 12.
+       A register added later would break the limit of 14.
+     - medium
+     - A fixed schedule of 13 cycles with both passes after the second compare,
+       SRAM addresses from the AG2 and TCMP registers, and no register added
+       later.
+     - +test=latency, at a tile corner and in a tile's middle (planned)
+   * - R9
+     - With the tags in the upper half of the central column, the crossbar and
+       filter get 21 x 95 um for 784 flops and 4,352 product bits, 71% dense
+       before timing repair and 85% after.
+     - medium
+     - The tag macros form one row at the top of the column with the compare
+       above it, and the lerps use the factored form (see T1 for the column's
+       width).
+     - floorplan target check in CI, first placed run (planned)
+   * - R10
+     - Over the macros only M6 runs east to west. About 421 usable tracks over
+       a bank must carry the 288-bit pass-through, the crossbar feed and the
+       bank addresses, 436 in all.
+     - medium
+     - The crossbar feed leaves the channels at the bottom, the addresses enter
+       at the top, and M6 over the bank row carries only the pass-through, with
+       a 5.4 um strap pitch that leaves 422 usable tracks.
+     - first routed run (planned)
+   * - S1
+     - Complete entry A waits in the one launch register while hits fill FH.
+       Lookup M1 takes the last entry, M2 misses and raises the stall, which
+       freezes FH before A's second pass. A fill then completes entry E, which
+       cannot move into the occupied launch register, and the stall never ends.
+     - high
+     - Two launch registers, one per slot parity, each travelling with its
+       slot, so a waiting lookup can always move a complete entry into its own
+       slot's register.
+     - protocol models, +test=pending (planned)
+   * - S2
+     - A lookup stalled in TCMP without an entry keeps a stale miss after its
+       line is installed, because forwarding reached only reads not yet
+       compared. It then requests the line again and installs it in the
+       second way.
+     - high
+     - Installs are also forwarded to the finished compare of a lookup that
+       waits without an entry, and it searches the miss table and fill buffer
+       again when it takes its entry.
+     - protocol models, +test=misses (planned)
+   * - S3
+     - A write to descriptor 2 arrives on port 0 in cycle 0 and a quad using it
+       on port 1 in cycle 1, while ARB is stalled and port 1 is next in
+       round-robin order. The quad passes ARB first and uses the old fields.
+     - high
+     - Ingress entries carry descriptor-write sequence numbers, and ARB takes
+       a head only in sequence order. Packets of one cycle are ordered by port
+       number.
+     - +test=descriptors (planned)
+   * - S4
+     - Lookups are accepted in cycles 0, 4 and 6, and an install starts in a
+       free bank cycle. Its second cycle writes the tag SRAMs in a cycle in
+       which a lookup reads them.
+     - high
+     - An install uses free bank cycles only if the tag SRAMs are also free in
+       its second cycle, and otherwise takes both cycles by the stall.
+     - protocol models, +test=misses (planned)
+   * - T1
+     - The four tag macros are 14.63 um wide each, a 68.5 um row with its two
+       pin channels, more than twice the 32 um column. A 95 um column with the
+       row on top also leaves about 20 um of the 126 um height for the north
+       band's port registers and front end and the fill logic below it.
+     - medium
+     - The bank pairs move out to 10 um from the west and east edges, where
+       the pass-through stages sit. The column widens to 75 um and holds the
+       tag row at its top, with 75 x 34 um for the crossbar and filter below.
+     - floorplan target check in CI, first placed run (planned)
+   * - T2
+     - Lookup L hits lines 0 and 1 in cycle 6 and misses line 2 in cycle 7,
+       with no pending entry free or complete. The stall can freeze only the
+       edge that ends cycle 8, so L has left TCMP without an entry and its
+       words are lost. A full miss table is found equally late.
+     - high
+     - The pending cause is raised in the first compare cycle when no entry is
+       free or complete and line 0 or 1 missed or line 2 or 3 is used. A hit
+       then loses one cycle. A full miss table no longer stalls, because lines
+       without a row wait in their entry as unrequested.
+     - protocol models, +test=pending (planned)
+   * - T3
+     - Lookup A has a bank conflict at bank 2 in pass 0, and in the same cycle
+       line C can be installed only by the stall. Both need the stalled bank
+       cycle, and if C replaces the way that A hit, A's second read returns
+       C's words.
+     - high
+     - The bank sequencer serves the conflict read first, an install starts
+       only after the lookup in BANK has done all its reads, and a way counts
+       as hit until the lookup's last bank read.
+     - protocol models, +test=conflicts_split with misses (planned)
+   * - T4
+     - ``phase_q`` toggles in every unstalled cycle and ARB issues only with
+       ``phase_q`` = 1. A quad accepted at an idle block in a cycle with
+       ``phase_q`` = 1 finds phase 0 at ARB, issues in cycle 2 and returns in
+       cycle 14, so half of the uncontended hits miss the stated 13 cycles.
+     - medium
+     - ``phase_q`` is held at 1 while ARB to FH hold no lookup or launch and no
+       complete entry waits.
+     - +test=latency, with quads offered in both phases (planned)

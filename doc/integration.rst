@@ -1,0 +1,180 @@
+GELADA-TMU integration notes
+============================
+
+GELADA-TMU is delivered as one hard block, and the same block is placed in all
+four clusters. Each instance serves the four shader cores of its cluster on the
+north edge, takes texel lines from the adjacent cluster L1 on the south edge,
+and carries the neighbouring cluster's 288-bit L2 return bus from west to east.
+These notes give what the cluster owner needs to place, connect, time and power
+it. The behaviour at the ports is specified in the interface specification.
+
+Placement
+---------
+
+The block is closed in orientation R0 only. A mirrored instance would put the
+pass-through input on the east edge and is not covered by our views. The cluster
+routes no signal over the block. On M9 it connects only its supply to the
+block's supply pins.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - edge
+     - layer
+     - ports
+   * - north
+     - M5
+     - cores 0 to 3 from west to east, each as request (``reqN_*``, 206 pins)
+       then return (``retN_*``, 138 pins)
+   * - south
+     - M5
+     - ``fill_req_*`` and ``fill_rsp_*`` in the middle, with ``clk``,
+       ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+       ``scan_out[7:0]`` beside them
+   * - west
+     - M4
+     - ``pt_in[287:0]``, level with the block's middle
+   * - east
+     - M4
+     - ``pt_out[287:0]``, level with ``pt_in``
+
+Exact pin positions are in the pin order view. Each core's request and return
+groups should face that core's own routing channel in the cluster, so that the
+500 ps outside budget is not spent on detours.
+
+Timing
+------
+
+The block is timed with its clock tree built, and port budgets count from the
+mean arrival of ``clk`` at its port registers. The Liberty models carry that
+insertion delay. The cluster's tree must deliver ``clk`` to the block's pin
+early by that amount, so that the port registers switch with the cores' and
+the L1's flops. Every output comes from a flop, and no path runs combinationally
+from an input to an output.
+
+.. list-table:: Functional port budgets (delay outside the block)
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - ports
+     - input
+     - output
+     - partner
+   * - ``reqN_*``, ``retN_*``
+     - 500 ps
+     - 500 ps
+     - shader cores across the cluster
+   * - ``fill_*``
+     - 400 ps
+     - 400 ps
+     - adjacent cluster L1
+   * - ``pt_in``, ``pt_out``
+     - 550 ps
+     - 550 ps
+     - far neighbour
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_*``
+     - 500 ps
+     - 500 ps
+     - cluster
+   * - all ports in scan shift
+     - 3.0 ns
+     - 3.0 ns
+     - tester, at 100 MHz
+
+The minimum delay outside the block is taken as 0 on every port.
+
+Return protocol
+~~~~~~~~~~~~~~~
+
+``retN_ready`` is an early ready, which lets the block drive the return ports
+from flops. When it is high at an edge, core N must take a result in the next
+cycle if ``retN_valid`` is high then. Once a core raises ``retN_ready``, it must
+keep it high until a result has been delivered on its port. A result that
+several cores asked for is delivered to all of them in one cycle, after the
+first edge at which all of their readies were high. Until then the result
+waits, and a core that holds its ready low also holds back results for the
+other cores.
+
+Fill link
+~~~~~~~~~
+
+The fill link is reset with the block. While ``rst_n`` is low, the L1 must
+return its credit count to 4, ignore ``fill_req_valid`` and
+``fill_rsp_credit``, and drop every outstanding response. The block ignores
+``fill_rsp_valid`` then, and sends no credit pulse after reset, so the L1 must
+not expect one for beats it sent before. The L1 returns lines in request order,
+beat 0 before beat 1, and sends a beat only while it holds a credit.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_out`` in cycle t equals ``pt_in`` in cycle t - 2. The latency is exactly
+two cycles, in every cycle, through reset and stalls, and the bus has no reset
+or handshake of its own. The neighbour's L2 return path must count these two
+cycles.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and must stay low for at least 4 cycles. It
+is taken at the south edge. From the second cycle after the first low edge
+until the first cycle after it rises, no request is accepted, no result or line
+request is offered, and no credit is pulsed. Requests may be accepted again from
+the second cycle after ``rst_n`` rises. The interface specification gives these
+cycles exactly. The cluster must hold the L1 side of the
+fill link in reset for the same cycles, as above.
+
+Test
+----
+
+Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, of equal length
+within one flop. In functional mode ``scan_en`` and ``test_mode`` are 0. In scan
+shift both are 1, and ``clk`` runs at 100 MHz. ``test_mode`` holds every clock
+gate open. The chain lengths are given with the netlist view.
+
+Supply
+------
+
+VDD and VSS are brought out as pins on M9, on the block's M8 and M9 mesh. The
+cluster must connect every one of them, because the block's IR figure assumes
+that each pin is fed. The specification's static drop limit of 2% per rail
+applies inside the block, measured from these pins. Drops add through the
+hierarchy, so the drop in the cluster grid up to the block's pins counts on top
+of it, and the cluster must budget its own share of the chip total with the
+block's 2% already spent.
+
+For the cluster's own IR analysis, each of the four data macros draws 4 mW and
+each of the four tag macros 1.5 mW at 1 GHz. The block's total power, from the
+workload run on the routed netlist, is given in the run table.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the last routed database of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout with the SRAM macros merged
+   * - LEF
+     - abstract with signal pins, supply pins on M9, and obstructions over the
+       block on M1 to M8 and on M9 apart from the supply pins
+   * - Liberty SS, FF
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with the
+       clock insertion delay to the port registers
+   * - netlist
+     - the routed Verilog netlist, with scan chains in place
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+   * - pin order
+     - every pin with its edge, layer and offset
+
+The block is not signed off until the run table says so, and views built before
+then carry the state of the last routed run.

@@ -1,0 +1,658 @@
+GELADA-TMU specification
+========================
+
+GELADA-TMU is the texture unit front end of one GPU cluster. Four shader cores
+send quads of texel-space coordinates, and the block answers each quad with one
+bilinear RGBA8 result, read through an 8 KB two-way texel cache that is filled
+from the adjacent cluster L1. A 288-bit bus of the neighbouring cluster crosses
+the block in two flop stages. The block is one flat hard macro on ASAP7 at
+1.0 GHz, with about 50,000 standard cells and eight SRAM macros, and the same
+macro is placed in all four clusters.
+
+What is seen at the ports is given in the interface specification, and this
+note does not repeat it. Here we fix the clocking, the reset, the pipeline and
+its units, the memories, the stall and miss rules, the floorplan and the
+budgets. The requirements are those of the GELADA-TMU partition hand-off. The
+protocol models check the miss path rules stated below, and the design review
+record lists the faults found in the plan with the test or run that covers each.
+
+Clocking and modes
+------------------
+
+There is one clock, ``clk``, and no asynchronous domain. Two modes are timed,
+each held by case analysis on the test inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - mode
+     - ``clk`` period
+     - case analysis
+     - use
+   * - ``func``
+     - 1.000 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - normal operation
+   * - ``shift``
+     - 10.0 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - scan load and unload on 8 chains
+
+Every register is a scan flop with no asynchronous set or reset. Clock gates
+are the kit's ``ICGx1_ASAP7_75t_R`` behind the ``tmu_icg`` wrapper, with ``SE``
+driven by ``test_mode`` so that every gate is open in shift. We use one gate
+per stage register group and region, some tens in all. Registers that carry a
+reset, and the port registers, stay on ``clk`` and hold through an enable.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. ``tmu_reset`` samples it into
+``rst_q1``, a boundary flop at the south edge, and registers that once more into
+``rst_q2``, which is cloned once per floorplan region. A register with a reset
+takes its reset value at each edge at which its copy of ``rst_q2`` is low. The
+reset wins over the stall enable, and every clock gate is forced open while its
+region's ``rst_q2`` is low. Only control state is reset: valid bits, pointers,
+counters, the stall and phase bits, the sequence counters and the descriptor
+table. Wide data registers and the SRAMs are not reset, because the valid bits
+and written flags decide whether their contents are used.
+
+The port side follows the earlier stage so that no port takes a transfer while
+the logic behind it is in reset. ``reqN_ready`` is low, and ``fill_rsp_valid``
+and credit pulses are ignored, while ``rst_q1`` or ``rst_q2`` is low. The
+resulting port timing (closed from cycle k + 2 to cycle m + 1) is given in the
+interface specification. The pass-through has no reset.
+
+The minimum length of ``rst_n`` is 4 cycles. The reset path is the boundary
+flop plus one stage, so a low ``rst_n`` at edge k reaches every ``rst_q2`` copy
+for the edges k + 2 onwards, and every control register is reset by a single
+edge with its copy low. A 4-cycle reset gives each register 4 such edges. The
+first of them clears ``stall_q`` and ``phase_q``, so the remaining three also
+reach any register whose enable depends on them. Packets taken in cycles k and
+k + 1 and fill beats sent from cycle k on are dropped by these edges or never
+taken. Reset tests run at this length, alone and in mid-traffic.
+
+Pipeline
+--------
+
+A lookup is a quad, or one pixel of a split quad, that needs cache data. The
+front end takes one quad a cycle, and the lookup pipeline takes one lookup
+every two cycles as two passes of two pixels (pass 0 is pixels 0 and 1, pass 1
+is pixels 2 and 3). Quads that merge or attach cost no lookup.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - stage
+     - unit
+     - function
+   * - ACC
+     - ``tmu_ingress`` (x4)
+     - two-entry buffer per port with sequence numbers
+   * - ARB
+     - ``tmu_arb``
+     - round-robin leader, same-cycle merge, RRB attach, lookup id, requester
+       table write
+   * - DSC
+     - ``tmu_desc``
+     - descriptor table, read and written in pipeline order, one registered
+       copy per pixel unit
+   * - AG1
+     - ``tmu_addr_px`` (x4)
+     - footprint, weights, repeat or clamp-to-edge
+   * - AG2
+     - ``tmu_addr``
+     - tile columns and rows, line addresses, split and conflict flags, tag
+       set addresses
+   * - TAG, TCMP
+     - ``tmu_tag``
+     - two tag reads a cycle (copy A and copy B), compare with install
+       forwarding, valid bits and LRU
+   * - BANK
+     - ``tmu_bank``
+     - four bank reads a pass, hold registers, conflict and install sequencer
+   * - XBAR
+     - ``tmu_xbar``
+     - per-pixel word registers, texel select
+   * - FH, FV
+     - ``tmu_filt`` (x2 lanes)
+     - horizontal lerps kept to 16 bits, vertical lerp rounded half up
+   * - RET
+     - ``tmu_ret``
+     - 128-bit assembly, requester table, return registers
+   * -
+     - ``tmu_miss``
+     - miss table, fill request queue, fill buffer, credits, capture, install
+   * -
+     - ``tmu_pend``
+     - pending buffer and the two launch registers
+   * -
+     - ``tmu_stall``, ``tmu_reset``, ``tmu_pt``
+     - stall clones and phase, reset copies, pass-through
+
+SRAMs sit behind ``tmu_sram_tag`` and ``tmu_sram_bank``. Shared types and the
+parameter ``PendDepth`` are in ``tmu_pkg``.
+
+Slots and phase
+~~~~~~~~~~~~~~~
+
+``phase_q`` is one bit that toggles at each edge at which ``stall_q`` is low. A
+lookup spends two consecutive unstalled cycles in each of AG2, TCMP, BANK and
+FH, the first of them with ``phase_q`` = 0 at AG2. We call these two-cycle
+positions slots, and a slot's parity alternates from one slot to the next. ARB
+issues a new lookup only in a cycle with ``phase_q`` = 1, so that it reaches AG2
+three cycles later in phase 0. Descriptor writes and attaches pass ARB in either
+phase.
+
+While ARB, DSC, AG1, AG2, TCMP, BANK and FH hold no lookup and no launch, and
+no complete pending entry waits, ``phase_q`` is held at 1. A quad that arrives
+at an idle block therefore issues in its first ARB cycle.
+
+Hit schedule
+~~~~~~~~~~~~
+
+Cycle 0 is the cycle of the accepting handshake. A hit without contention
+returns in cycle 13, and the limit is 14. The spare cycle stays unused, so no
+register may be added on the hit path, for the stall and broadcast nets
+either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - phase
+     - work
+   * - 0
+     -
+     - ingress buffer written
+   * - 1
+     - 1
+     - ARB picks the leader, merges, attaches and takes a lookup id
+   * - 2
+     - 0
+     - DSC reads the descriptor into one register per pixel unit
+   * - 3
+     - 1
+     - AG1 wraps or clamps x0, x1, y0, y1 and forms wx, wy
+   * - 4
+     - 0
+     - AG2 forms tile columns, rows and line addresses, and drives the tag set
+       addresses of lines 0 and 1
+   * - 5
+     - 1
+     - tags of lines 0 and 1 out, set addresses of lines 2 and 3 driven from
+       the AG2 registers
+   * - 6
+     - 0
+     - TCMP of lines 0 and 1, tags of lines 2 and 3 out
+   * - 7
+     - 1
+     - TCMP of lines 2 and 3, hit or miss, pending entry on a miss, bank rows of
+       pass 0 driven
+   * - 8
+     - 0
+     - pass 0 data out to the per-pixel word registers, pass 1 rows driven
+   * - 9
+     - 1
+     - pass 1 data out, XBAR and FH of pass 0
+   * - 10
+     - 0
+     - FH of pass 1, FV of pass 0
+   * - 11
+     - 1
+     - FV of pass 1
+   * - 12
+     - 0
+     - RET assembles the result, reads the requester table and loads the
+       return registers
+   * - 13
+     -
+     - ``retN_valid`` high
+
+Both bank passes start after the second tag compare, so the schedule does not
+depend on which lines a pass uses. The split of work between cycles 8 and 12
+may move as long as the latency stays 13 and each stage meets the period at SS.
+
+Front end
+---------
+
+Ingress and order
+~~~~~~~~~~~~~~~~~
+
+Each port has a two-entry buffer whose write side is outside the stall, so it
+takes every transfer that its ready promised. Each entry carries ``seq[3:0]``,
+the number of descriptor writes accepted before it, modulo 16. Packets
+accepted in the same cycle count in port order, port 0 first, and a write
+carries its own number. ``applied_q[3:0]`` counts the writes that have passed
+ARB.
+
+- ARB may take a quad head only if its ``seq`` equals ``applied_q``.
+- ARB may take a write head only if its ``seq`` equals ``applied_q`` and no
+  quad with that ``seq`` is in any ingress buffer.
+- A write goes through ARB alone, closes every RRB entry, and updates the table
+  in DSC.
+
+At most 8 packets wait in the ingress buffers, so a difference of 16 writes
+cannot alias.
+
+Arbitration, merge and attach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbitrate, compare and merge loop closes in one cycle in ARB. The leader is
+the next head in round-robin order that may go. Every other head that may go,
+with equal coordinates and descriptor index, merges into the leader's lookup.
+A head equal to an open entry of the recent-request buffer (RRB) attaches to
+that lookup, unless its port is already a requester of it, because a port takes
+one result per cycle.
+
+The RRB has 4 entries, each with coordinates, descriptor index, lookup id, port
+mask and age. An entry opens when its lookup is created and closes after 6
+unstalled cycles, when it is replaced (oldest first), or on a descriptor write.
+ARB writes the requester table in ``tmu_ret`` from its output register, and the
+window of 6 cycles keeps the last such write at least 4 cycles ahead of the RET
+read of that id.
+
+A new lookup needs a free lookup id (16 ids, freed by ``tmu_ret`` when the
+result is delivered) and a free issue slot. The issue slot is held locally,
+without the global stall, for the two-cycle issue rate, for the sub-lookups of
+a split quad and for ``launch_hold``.
+
+Address generation and split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+AG1 computes each pixel's footprint and weights from the sampling rules of the
+interface specification. The lerps use the factored form
+256 * t0 + w * (t1 - t0), which gives the same values with half the product
+bits.
+
+AG2 forms at most two tile columns (colA, colB) and two tile rows (rowA, rowB)
+per lookup, and numbers its lines {row select, column select}. Line 0 is
+(colA, rowA), line 1 (colB, rowA), line 2 (colA, rowB) and line 3
+(colB, rowB). A line is unused when no texel needs it.
+
+A quad whose texels span more than two tile columns or more than two tile rows
+is split into four single-pixel lookups, issued one every two cycles, with the
+front end held. A single pixel always fits in two columns and two rows. Only
+one split quad is in flight at a time, so AG2 waits for RET to deliver the
+previous one. The sub-lookups share the quad's lookup id, and RET assembles them
+in one assembly register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 54
+
+   * - macro
+     - count
+     - size (um)
+     - contents
+   * - ``fakeram7_64x28``
+     - 4
+     - 14.63 x 6.00
+     - tags of way 0 and way 1, copy A and copy B, one row per set
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.00
+     - data banks, two 64-bit words of each line per bank
+
+Valid bits (64 sets x 2 ways) and LRU (64 bits) are flops in ``tmu_tag``.
+Every macro pin is on M4 along one edge. A read is issued only in an unstalled
+cycle, and its data is valid for one cycle after the edge. It is caught at that
+edge in a hold register, one per phase, whatever the stall, so that a frozen
+consumer loses nothing and the SRAM is free during a stall. The bank sequencer
+is the exception and reads in stalled cycles (see Stall).
+
+Lines, sets and banks
+~~~~~~~~~~~~~~~~~~~~~
+
+L is the 34-bit line address. Texel (x, y) lies in word
+w = {y[1:0], x[1]} of its line, and the low or high half of the word is chosen
+by x[0].
+
+- Set = L[5:0] XOR {L[10:6], 0}, and tag = L[33:6] (28 bits). Consecutive lines
+  never share a set, nor do vertically adjacent tiles except in a texture
+  8 texels wide. Two lines of one lookup can therefore share a set (there, or
+  at a wrap), and the two ways then hold both.
+- Copy A reads line 0 and then line 2, copy B line 1 and then line 3. Each copy
+  is two macros, one per way.
+- Bank b = {y[0], x[1]}, and its row is {way, set, y[1]} (8 bits). A pixel's
+  footprint touches each bank once at most, so a pass needs at most two reads
+  of a bank. A pass conflicts at bank b when its two pixels need different
+  (line, y[1]) there.
+- Fill beat j holds the texel rows 2j and 2j + 1, the words with y[1] = j. Its
+  64-bit word k (bits [64k+63:64k]) belongs to bank k, so a beat writes one word
+  into each bank at row {way, set, j}.
+
+Stall
+-----
+
+The global stall is one registered signal, ``stall_q``, computed in
+``tmu_stall`` from causes known one cycle ahead and cloned with identical
+next-state logic once per region (north, centre, west banks, east banks, south,
+return). When a clone is high in cycle t, every pipeline register from ARB to
+RET in its region keeps its value at the edge that ends cycle t. The causes are
+these.
+
+- The pending buffer cannot take a miss. It is raised in a lookup's first TCMP
+  cycle when no entry is free or complete and the lookup has missed line 0 or
+  line 1 or uses line 2 or line 3, which are not compared yet. The lookup then
+  waits in its second TCMP cycle, where the compare of lines 2 and 3 is
+  repeated, and the stall drops as soon as the lookup hits or an entry is free
+  or complete.
+- A bank conflict in the next pass, from the conflict flags that AG2 computed.
+- An install that takes its two bank cycles by the stall.
+- A result in RET that will still wait after the next edge while another result
+  moves into RET. It is computed from ``retN_ready`` at that edge.
+
+The stall does not reach the port registers (ingress write side, return
+registers, fill request register, credit pulse), the fill buffer, capture, the
+install sequencer or the SRAM hold registers.
+
+The bank sequencer does the second read of a conflicting pass and the two
+install cycles while the rest is frozen. A conflict read goes first. An install
+starts only after the lookup in BANK has done all its reads, and a lookup counts
+as a hit on its ways until its last bank read.
+
+Miss path
+---------
+
+A missed lookup takes a pending buffer entry at TCMP and completes there without
+the lookup pipeline. ``PendDepth`` is 6 (4 to 8 allowed), set after the first
+synthesis to bring the cell count nearest to 50,000. An entry holds the lookup
+id, pixel mask, weights and texel selects, and one 64-bit word per pixel and
+bank (4 x 4 words) with a written flag and the line it comes from. Words of
+lines that hit are written from the lookup's own bank passes, and words of
+missing lines are captured from the fill buffer. Each word is written once.
+
+Launch
+~~~~~~
+
+There are two launch registers, one per slot parity, which travel with their
+slots. In the second TCMP cycle of a slot that will leave FH free (no lookup, or
+a lookup that misses), the oldest complete entry is copied into that slot's
+launch register and freed in the same cycle. The slot then carries the launch
+into FH in place of bank data. A lookup that waits in TCMP can therefore always
+move a complete entry into its own slot's register and take that entry. When a
+complete entry has waited 8 cycles, ``tmu_pend`` raises ``launch_hold`` and ARB
+issues nothing in its next phase-1 cycle.
+
+Capture and install
+~~~~~~~~~~~~~~~~~~~
+
+A line in the fill buffer is captured and later installed, and the two steps
+are separate. Capture starts once both beats are in the fill buffer and never
+waits. It reaches every entry that waits on the line and every lookup that
+misses the line while it is still in the fill buffer.
+
+An install writes beat 0 into the four banks and clears the victim's valid bit
+in its first cycle, then writes beat 1 and the tag into both copies of the way
+and sets the valid bit in the second. It uses two bank cycles that the pipeline
+leaves free only if the tag SRAMs are also free in its second cycle, and
+otherwise takes both cycles by the stall. The victim is a way that no lookup
+between TCMP and its last bank read has hit. If neither way qualifies while the
+pipeline is frozen, the line is dropped after capture and not installed.
+
+The set, way, tag and valid bit of each install are forwarded to every tag read
+taken before the write and not yet compared. They are also forwarded to the
+finished compare of a lookup that waits in TCMP without an entry. When that
+lookup takes its entry, it searches the miss table and fill buffer again for
+its missing lines, and a line installed meanwhile counts as a hit.
+
+Miss table, fill buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss table holds 8 lines, each requested or arrived. A missing line that is
+in the miss table or in the fill buffer is not requested again. A lookup enters
+its missing lines only after it holds an entry. Lines that find no free row stay
+marked as unrequested in the entry and are entered oldest entry first as rows
+free, each after a fresh search of the miss table and fill buffer, at most one
+line per cycle. A full miss table therefore never stalls the pipeline. Capture
+matches by line address, so it also reaches entries whose line is not yet
+requested.
+
+The fill buffer has 4 beat slots (two lines). A slot is freed, and
+``fill_rsp_credit`` pulsed, once its line has been captured by all waiters and
+installed or dropped. The credit count after reset is the constant 4, with no
+pulses.
+
+Rules that hold
+~~~~~~~~~~~~~~~
+
+The protocol models check these rules, and the testbench checks the results
+that follow from them.
+
+- Fills, capture, credits and the pass-through never wait on the stall.
+- Each pending word is written once, and a complete entry is not overwritten
+  before it launches.
+- A line is never resident in two ways, and never requested twice while it is
+  in flight or in the fill buffer.
+- No lookup reads a bank word of a line other than the one its compare found.
+- Only a full fill buffer, miss table or pending buffer waits, and each empties
+  without help from the frozen pipeline.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+We estimate 15,000 flops and 50,000 cells, about 9,400 um2 of cells with scan
+flops, and 3,160 um2 of macros (4 x 702.2 plus 4 x 87.8). At 53% utilization
+with macros counted, the core is 23,700 um2, which at 1.5:1 gives about
+190 x 126 um. The first synthesis resets the cell area and with it the outline,
+and the outline joins the specification's limits at RTL freeze.
+
+Regions
+~~~~~~~
+
+The coordinates below are for the planned outline, with y = 0 at the south
+edge. The floorplan script places every macro by query from these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - region
+     - place (um)
+     - contents
+   * - north band
+     - y 90 to 126
+     - each core's ingress and return registers under its pin group, in the
+       top 20 um, and ARB, RRB, DSC, AG1, AG2 and TCMP above the central column
+   * - bank row
+     - y 44 to 90
+     - west pair (banks 0 and 1) from x 10, east pair (banks 2 and 3) ending at
+       x 180, macros at y 46 to 88
+   * - bank channels
+     - 12 um between the banks of each pair
+     - bank hold registers, bank address and control drivers
+   * - central column
+     - x 57 to 133, in the bank row
+     - tag row at its top (y 80 to 86), crossbar and filter lanes below it
+   * - side strips
+     - x 0 to 10 and 180 to 190, in the bank row
+     - pass-through stage 1 (west) and stage 2 (east)
+   * - south band
+     - y 0 to 44
+     - fill response register, fill buffer, miss table and fill queue at the
+       fill pins in the middle, pending buffer and launch registers along the
+       band, reset boundary flop and clock entry
+
+Each bank pair is mirrored, with the bank west of the channel in MY and the one
+east of it in R0, so the pins of both banks face the channel. Read data (all
+``rd_out`` pins lie in the lowest 18.2 um of a bank) leaves the bottom of the
+channel and reaches the crossbar through the top of the south band. Write data
+enters from the same side, and bank addresses enter from the top. The four tag
+macros form one row, as two pairs (copy A west, copy B east) mirrored in the
+same way about a 4 um pin channel each, 68.5 um wide in all. The tag read data
+goes up to the compare directly above the row.
+
+The central column is 75 um wide, because the tag row does not fit a narrower
+one and the pass-through stages need only 10 um beside the pairs. Below the tag
+row it leaves 75 x 34 um (2,550 um2) for the crossbar and filter lanes. Their
+784 flops and 2,240 product bits in the factored form take about 1,300 um2 by
+our estimate, 51% before timing repair. The first placed run gives the figure.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5, those on the west and east edges
+on M4. Both layers have a 0.048 um pitch, and we place pins at two tracks
+(0.096 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 10 14 20
+
+   * - edge
+     - ports
+     - pins
+     - span (um)
+     - edge (um)
+   * - north
+     - per core, core 0 at the west: request (206) then return (138)
+     - 1,376
+     - 132.1
+     - 190, 70% used
+   * - south
+     - fill request (42) and fill response (258) in the middle, with ``clk``,
+       ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+       (20) beside them
+     - 320
+     - 30.7
+     - 190
+   * - west
+     - ``pt_in[287:0]``
+     - 288
+     - 27.6
+     - 126, within the bank row's 42 um
+   * - east
+     - ``pt_out[287:0]``
+     - 288
+     - 27.6
+     - 126, within the bank row's 42 um
+
+Each core's group of 344 pins spans 33 um, centred in its quarter of the north
+edge (47.5 um), with its ingress and return registers within 20 um of the pins.
+
+Pass-through
+~~~~~~~~~~~~
+
+Stage 1 is placed within 25 um of the west edge and stage 2 within 25 um of the
+east edge, both in the side strips. Over the macros M1 to M4 are blocked and M5
+and M7 run north to south, so the bus crosses the bank row on M6, and M6 over
+the bank row carries nothing else.
+
+A bank is 42 um tall, which is 656 M6 tracks at 0.064 um. The M6 straps are
+VDD and VSS pairs, 0.288 um wide and 0.096 um apart, on a 5.4 um pitch. With
+spacing, a pair blocks about 12 tracks, and 7.8 pairs cross a bank, so 563
+tracks are left. After the router's 25% layer adjustment, 422 are usable for
+the 288 bits, a spare of 134 tracks (32%). The kit's macro grid, with a 4.32 um
+pitch, would leave 403, so we keep 5.4 um over the bank row. The bus also
+crosses the channels and the central column on M6, where it takes 288 of their
+tracks.
+
+Clock, power and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the middle of the south edge, beside the fill pins. The
+tree is built for the registers first, and the SRAM clock pins are then joined
+at a point where they arrive no later than the registers that drive their
+inputs. Port registers on all four edges are balanced to within 30 ps of their
+mean arrival at every corner.
+
+Signals use M1 to M7. The power grid has M1 and M2 rails following the rows,
+M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), and an
+M8 and M9 mesh whose width and pitch the first IR run sets. The supply pins are
+on M9. Macros have 2 um halos and connect their M4 supply pins through the M5
+straps.
+
+Scan uses 8 chains of equal length within one flop, about 1,900 flops each at
+15,000 flops, stitched by placement within each region. Chain inputs and
+outputs are on the south edge.
+
+Budgets
+-------
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The time
+left inside is the period less the outside delay and the 30 ps setup
+uncertainty, from which the flop setup and the 5% derate still come off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - interface
+     - outside
+     - inside
+     - consequence
+   * - request, return
+     - 500 ps
+     - 470 ps
+     - Port registers sit within 20 um of their pins. ``retN_ready`` reaches
+       the return registers and every stall clone in this time.
+   * - fill request, fill response
+     - 400 ps
+     - 570 ps
+     - The fill response is registered at its pins.
+   * - pass-through in, out
+     - 550 ps
+     - 420 ps
+     - Stages sit within 25 um of their edges, with a full cycle across the
+       bank row.
+   * - reset, test (func)
+     - 500 ps
+     - 470 ps
+     - ``rst_q1`` sits at the pin.
+   * - all ports (shift)
+     - 3.0 ns
+     - 6.97 ns
+     - no placement rule
+
+Minimum delays are 0 on every port, so inputs whose register is later than the
+mean arrival will need hold buffers at FF.
+
+Timing
+~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with extracted
+parasitics, 5% early and late derates on cells and nets, and 30 ps setup and
+8 ps hold uncertainty. The SRAMs have only a typical view, so they take a 10%
+derate.
+
+- Clock to ``rd_out`` is 218 ps, 240 ps derated. A read path has
+  1,000 - 240 - 30 = 730 ps for wire and select up to the next register, less
+  its setup.
+- Setup and hold at the SRAM inputs are 50 ps, 55 ps derated. With the hold
+  uncertainty, data must stay 63 ps after the SRAM clock at FF, so hold buffers
+  are expected on the 440 SRAM input pins.
+- The stall and the descriptor and weight broadcasts are closed without an
+  added stage and without staggering the stall. Their worst slack and buffer
+  tree depth are recorded from the first routed run onwards.
+
+Power and cells
+~~~~~~~~~~~~~~~
+
+- Static IR drop is at most 2% per rail. The check runs at the typical corner
+  (0.7 V), so the budget is 14 mV from the M9 pins to any cell or macro pin.
+- For IR analysis each bank draws 4 mW and each tag macro 1.5 mW, 22 mW or
+  31 mA in all. The cell power comes from the workload run.
+- SLVT cells are at most 28% of all cells (14,000 of 50,000). LVT is not
+  restricted.
+
+Figures from synthesis, placement and routing are recorded in the run table and
+run records, and none are given here.
+
+Status
+------
+
+RTL freeze: open. It will be declared here, with the outline that joins the
+specification's limits and the final ``PendDepth``.
