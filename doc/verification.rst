@@ -1,0 +1,311 @@
+GELADA-TMU verification
+=======================
+
+The block is verified at its ports by one self-checking testbench,
+``gelada_tmu_tb``, that drives all four cores, the L1 and the pass-through
+from models. It knows only what the specification (GELADA-TMU interface)
+states, and aims its directed cases with the set, bank and schedule rules of
+the micro-architecture. The RTL is never
+reached into, and no parameter is overridden, so every run holds for any
+``PendDepth`` from 4 to 8. A second, short bench, ``xcheck_tb``, runs in four
+states and checks that no control output is unknown once the reset has acted.
+
+Testbench
+---------
+
+The instance is ``dut``. All inputs change, and all outputs are judged, at the
+falling edge of ``clk``, so that the bench never races a rising edge, also not
+on a zero-delay netlist. Cycle *c* of the bench ends at the rising edge that
+follows its falling edge, and handshakes of cycle *c* are those that this edge
+samples. The period comes from ``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``tb/tmu_tb_pkg.sv``
+     - descriptor and packet types, the texture memory, texel addressing and
+       the filter, the bench's random number generator, error reporting
+   * - ``tb/tmu_core_model.sv``
+     - core model: offer queue, tags, early-ready patterns
+   * - ``tb/tmu_l1_model.sv``
+     - L1 model: credits, in-order two-beat responses, fill link checks
+   * - ``tb/tmu_scoreboard.sv``
+     - reference model and scoreboard: descriptor state, expected results,
+       same-cycle groups, acceptance log for the figures
+   * - ``tb/tmu_pt_checker.sv``
+     - random ``pt_in`` and the two-cycle check of ``pt_out``
+   * - ``tb/gelada_tmu_tb.sv``
+     - instance, clock, reset tracking, traffic generators and the runs
+   * - ``tb/xcheck_tb.sv``
+     - four-state check of the control outputs after reset
+
+The bench uses its own xorshift generator, seeded from ``+seed``, so a run
+repeats exactly in Verilator and in Poppy, whatever a netlist run does to
+``$urandom``. Every variable is set at time 0, because a netlist run may fill
+the bench's uninitialised variables at random.
+
+Reference model
+---------------
+
+The scoreboard processes the packets taken at each edge in port order, port 0
+first. A descriptor write replaces the bench's copy of that descriptor, and a
+quad is filtered at once with the descriptor state it arrived under. So the
+expected value of every quad follows the arrival order across ports, which
+covers writes racing quads on other ports without modelling ARB. Addressing,
+wrap, clamp and the filter are written from the specification, bit for bit.
+
+The L1 model returns the texture memory that the Python model also uses. Byte
+*k* of line *L* is ``((h >> (k mod 24)) + 29 k) mod 256``, with
+``h = ((L[31:0] xor L[33:32]) * 0x9E3779B1) mod 2^32``. The ``vectors`` run sends the 256 entries of
+``tests/cases/filter_vectors.hex`` through the block. Each expected value is
+compared with the bench's own model when the quad is taken, and the result is
+compared with both. A missing or short file fails the run.
+
+Results may return in any order on a port, so they are matched by tag. The
+core models keep tags unique among the outstanding quads of a port and reuse a
+tag as late as possible.
+
+Stimulus
+--------
+
+The core models offer packets from a queue. They can drop an offer for a
+cycle or swap it for the next packet before it is taken. The early ready of
+each port follows one of these patterns:
+
+- always high,
+- random wherever the hold rule allows a change,
+- high with single-cycle drops right after a delivery (R1),
+- raised only in cycles of one parity and then held (R7: ports 0 and 2 on even
+  cycles, 1 and 3 on odd ones),
+- low until a test raises it, which builds a return stall.
+
+The random generator mixes local quads, quads with a bank conflict in a pass,
+split quads (more than two tile columns or rows), quads with two far-apart
+columns and rows, extreme coordinates, repeats of recent quads, the same quad
+on several idle ports at once, and descriptor writes. Sizes 1 to 4096, raw
+fields 13 to 15, both wrap modes and bases next to 2^34 are drawn.
+
+Directed cases use their own texture, 2^21 lines away from any other, so that
+nothing they touch is resident when they start. Lines of one set are built
+from the set function: with ``log2_width`` 12 and a base aligned to 2048 lines,
+tile rows 0, 2, 4 of one column share a set, and so do tile columns 0 and 66 of
+one row. The L1 model can hold responses back line by line and can be given a
+fixed latency and fixed gaps, which lets a test place a fill relative to a
+stall.
+
+Checkers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - checker
+     - rule
+   * - scoreboard
+     - every quad gets exactly one result, on its own port, with its tag and the
+       expected data. A result for no outstanding tag fails, and so does a run
+       that ends with results missing
+   * - return protocol
+     - ``retN_valid`` is high only after a cycle with ``retN_ready`` high
+   * - hold rule (core side)
+     - once ``retN_ready`` is high it stays high until a delivery on that port
+   * - same-cycle groups
+     - equal quads (coordinates, descriptor index and descriptor state) taken
+       in one cycle on several ports are answered in one cycle. This is
+       enforced where the bench can tell that they were heads together: in the
+       directed part of ``merges``, on an idle pipeline. Elsewhere the bench
+       only counts groups answered apart
+   * - credits
+     - the L1 starts with 4 credits, sends a beat only with a credit, and fails
+       the run if a pulse would give it more than 4
+   * - fill request held
+     - an offered request stays valid with the same address until it is taken
+   * - fill address
+     - ``fill_req_addr[5:0]`` is 0
+   * - repeated request
+     - a request offered while an earlier request for the same line is
+       outstanding, or in the cycle after its second beat, fails (see below)
+   * - requested once
+     - in the directed cases of R2 to R5 and cases 2 and 4, every quad that
+       needs the watched line arrives while it is in flight, and the line must
+       be requested exactly once
+   * - ports closed in reset
+     - ``reqN_ready``, ``retN_valid``, ``fill_req_valid`` and
+       ``fill_rsp_credit`` are low while the reset holds them (see below)
+   * - drained at the end
+     - every run ends idle, with all results delivered and the L1 holding 4
+       credits again
+   * - pass-through
+     - ``pt_out`` equals ``pt_in`` of two cycles before, in every cycle from the
+       third on, through resets and stalls
+   * - watchdogs
+     - no result for 4000 cycles while quads are outstanding, a run longer than
+       200,000 cycles, or traffic that does not drain, fails
+
+The bench cannot see when a line leaves the fill buffer, because a credit pulse
+may lag the freeing of its slot. A second request for a line therefore counts
+as a repeat only while the earlier request is outstanding or in the cycle right
+after its second beat, when the line is certainly still in the fill buffer.
+Later repeats are caught by the requested-once checks of the directed cases.
+
+Reset
+-----
+
+Let *k* be the first cycle with ``rst_n`` low and *m* the first cycle with it
+high again. The specification's reset rules can be read with cycle *j* ending
+or starting at edge *j*, and the bench holds the block only to what both
+readings demand:
+
+- handshakes up to cycle *k* + 2 are dropped, and so are all outstanding
+  results and the descriptors,
+- outputs must be closed from cycle *k* + 3 to cycle *m* + 1,
+- results delivered up to cycle *k* + 2 are still checked,
+- from cycle *m* + 2 the block is judged as usual.
+
+Every run starts with ``rst_n`` low for 4 to 7 cycles. Before this reset has
+acted nothing but ``pt_out`` is judged. The L1 model drops its responses and
+returns to 4 credits while ``rst_n`` is low. The cores keep offering through a
+reset, so a packet is taken in the first cycle a port is ready again.
+
+Runs
+----
+
+The bench is built by ``verilator --binary --timing`` and runs from the
+repository root. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and
+``make bench-verilator`` and ``make bench-poppy TEST=name`` (``tools/sim.mk``)
+run it outside the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - plusargs
+     - coverage
+   * - ``+test=workload``
+     - 16 lines warmed, then every port offers in every cycle, half of the
+       quads repeats of a quad another port had taken in the last 3 cycles or
+       the same new quad on two ports at once, all hits without bank
+       conflicts, all readies high. Figures over 4000 cycles, activity for
+       power
+   * - ``+test=latency``
+     - uncontended hits at a tile corner (four lines) and in a tile's middle,
+       on every port, offered in both phases of the lookup slot. Worst case as
+       the figure (R8)
+   * - ``+test=vectors``
+     - the 256 vectors of the Python model, with random L1 timing and readies
+   * - ``+test=misses``
+     - R4: a line of a full set arrives with 16 to 38 idle cycles between its
+       beats while both resident lines of the set are hit. Then random misses
+       with latencies up to 60 cycles, gaps between and inside lines, request
+       back-pressure, bank conflicts and split quads
+   * - ``+test=merges``
+     - 48 groups of equal quads on 2 to 4 ports in one cycle, hits and misses,
+       with readies always high, with single-cycle drops and by parity (strict
+       same-cycle check). 40 repeats on the same port one cycle later and on
+       the other ports one to three cycles later. R1: random traffic with 45%
+       repeats and 60% same-cycle pairs under single-cycle ready drops on every
+       port. R7: the same traffic with parity readies
+   * - ``+test=pending``
+     - R2: 3 to 9 misses on one line of set S fill the pending buffer, and a
+       lookup with far-apart pixels hits both ways of S and misses two more
+       lines of S, fills in order. R3: the quad right behind a miss needs the
+       same line while a return stall holds, over 24 latencies and stall
+       lengths. R5: bursts of 5 to 10 misses on one line, over 24 latencies.
+       Case 1: the same bursts with a port held not ready, so complete entries
+       wait for launch while the buffer is full. Case 2: a lookup waits in TCMP
+       on a full buffer while its only missing line is released and installed,
+       for 3 to 9 entries. Case 4: lookups offered in cycles 0, 4 and 6 around
+       an install into the set they read, over 10 offsets
+   * - ``+test=descriptors``
+     - 36 directed patterns while ports 2 and 3 keep ARB busy: a write followed
+       one cycle later by a quad on another port that uses it (case 3), the
+       reverse, both orders in one cycle, two writes of one descriptor from two
+       ports in one cycle and a cycle apart, a repeat after a write, and a
+       write under quads waiting on misses. Then random traffic with 12% writes
+       from every port
+   * - ``+test=addressing``
+     - 160 descriptors: widths 1 to 4096 with raw fields 13 and 15, heights 1
+       to 4096 with raw field 14, all wrap modes, bases near 2^34, extreme and
+       near-boundary coordinates. Then bank conflicts in one or both passes and
+       split quads, and random traffic rich in both
+   * - ``+test=reset``
+     - R6: 12 resets in mid-traffic, 8 of them of the minimum length of 4
+       cycles, with slow fills outstanding and cores offering through the
+       reset, so the first packet after it is taken in the first ready cycle
+       and misses
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 24 phases of random traffic, readies, L1 timing, offer drops and swaps,
+       with one 4-cycle reset
+   * - ``+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+1``
+     - the same from a random start state: Verilator fills every register at
+       random before the power-on reset
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - measurement
+   * - ``hit_latency_cycles``
+     - worst delivery cycle minus accepting cycle over the sixteen latency
+       cases
+   * - ``accept_interval_cycles``
+     - least-squares slope of acceptance cycle over the running count of
+       quads taken in the workload window
+   * - ``lookup_interval_cycles``
+     - the same slope over the quads that were new when taken, that is equal
+       to no outstanding quad. New quads arrive in bunches (two in one cycle,
+       then none for four), which makes an end-to-end ratio depend on where
+       the window falls
+   * - ``workload_window_start_ns``, ``workload_window_end_ns``
+     - the steady window of the workload run, for the power window
+
+X check
+-------
+
+``make xcheck`` runs ``xcheck_tb`` in Poppy, in four states. The block starts
+unknown and is held in reset for its first 7 cycles, then one descriptor write and 27 quads go
+through with a simple in-order L1. From the fourth cycle of reset on, every
+cycle checks that ``reqN_ready``, ``retN_valid``, ``fill_req_valid`` and
+``fill_rsp_credit`` are known, and that a delivered tag and data are known.
+All packets must be taken and all results returned. A copy of the block that
+leaves one credit flop unreset makes it fail.
+
+Not covered
+-----------
+
+- Scan shift and ``test_mode``. Both are held at 0, and ``scan_in`` is random.
+- Which quads share or attach, except in the directed same-cycle groups. The
+  workload figures show the effect of sharing on throughput.
+- A repeated line request after its response may have left the fill buffer,
+  outside the directed cases.
+- Exact cycles of the internal schedule. Directed cases sweep latencies,
+  offsets and stall lengths instead of aiming at one cycle, and rely on the
+  sweep to meet the condition for every ``PendDepth``.
+- Inputs before the first reset. Every run holds ``rst_n`` low from time 0,
+  as at power-on.
+
+Known misses
+------------
+
+On the RTL at the time of writing, every run passes but one, and two figures
+miss.
+
+- ``random +seed=3`` with a random start stops at the first edge on the RTL's
+  own immediate assertions (``tmu_miss``, ``tmu_bank``, ``tmu_arb``,
+  ``tmu_tag``, ``tmu_pend``). Their guard, ``rst_q2``, is itself random before
+  the reset has acted. The run stays in the list.
+- ``hit_latency_cycles`` is 14. A quad taken in a cycle that reaches ARB in
+  phase 0 waits one cycle for its issue slot, and the specification states 13.
+  The limit is 14.
+- ``accept_interval_cycles`` is 1.26 and ``lookup_interval_cycles`` 2.52,
+  against 1.0 and 2.0. An earlier RTL gave 1.000 and 2.000 with the same
+  bench. With the current one, far fewer equal quads are taken in one cycle
+  (75 groups against 738), and fewer repeats attach.
