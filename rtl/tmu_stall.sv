@@ -1,0 +1,48 @@
+// Global stall register, cloned once per floorplan region, and the lookup phase.
+module tmu_stall #(
+  parameter int Copies = 6
+) (
+  input  logic              clk,
+  input  logic [Copies-1:0] rst_q2,
+
+  // CAUSES
+  input  logic              tcmp_wait,      // the lookup in TCMP phase 1 next cycle may need an entry
+  input  logic              pend_avail,     // a free or a complete pending entry exists
+  input  logic              mt_short,       // too few free miss table lines for that lookup
+  input  logic              bank_conflict,  // a pass reads one bank twice
+  input  logic              install_hold,   // the install sequencer takes the next cycle
+  input  logic              ret_block,      // the next result cannot leave RET
+
+  output logic [Copies-1:0] stall_q,  // 0 north, 1 centre, 2 west, 3 east, 4 south, 5 ret
+  output logic              phase_q
+);
+
+  logic tcmp_block;
+  logic stall_d;
+
+  assign tcmp_block = tcmp_wait & (~pend_avail | mt_short);
+  assign stall_d = tcmp_block | bank_conflict | ret_block | install_hold;
+
+  // CLONES
+  // The copies share one next-state function and must not be merged, because each one
+  // drives the clock-gate enables of its own region.
+  for (genvar r = 0; r < Copies; r++) begin : g_clone
+    always_ff @(posedge clk) begin
+      if (!rst_q2[r]) begin
+        stall_q[r] <= 1'b0;
+      end else begin
+        stall_q[r] <= stall_d;
+      end
+    end
+  end
+
+  // PHASE
+  always_ff @(posedge clk) begin
+    if (!rst_q2[1]) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= phase_q ^ ~stall_q[1];
+    end
+  end
+
+endmodule
