@@ -1,0 +1,103 @@
+# TOOLS
+GATESYN = gatesyn
+LAYPNR = /usr/local/bin/laypnr
+EQCHECK = eqcheck
+THREADS = 8
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_PARAMS = $(if $(PEND_DEPTH),PendDepth=$(PEND_DEPTH))
+SYNTH_ENV = RTL_LIST=$(SYNTH_DIR)/rtl.f SYNTH_DIR=$(SYNTH_DIR) SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(THREADS)
+
+$(SYNTH_DIR)/gelada_tmu.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH_ENV) SYNTH_VIEW=flat $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_ENV) SYNTH_VIEW=units $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
+	@# gatesyn only warns (SDC-002) of an SDC command that fails or finds nothing.
+	@! grep -H "SDC-002\|SDC-003" $(SYNTH_DIR)/synth.log
+	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# ORFS runs each stage by its do- target; the stages' order and restarts
+# follow the dependencies below.
+ORFS_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/base
+ORFS_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/base
+ORFS_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+       WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# OpenSTA's warnings of a constraint that finds no object
+LAYOUT_LOG_FAULTS = STA-0138\|STA-0349\|STA-0351\|STA-0354\|STA-0361\|STA-0363\|STA-0366\|STA-0471
+
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/gelada_tmu.v $(SDC_FILES) flow/config.mk
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/gelada_tmu.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/1_*.log
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(BUILD)/floorplan/floorplan.tcl $(FLOORPLAN_SCRIPTS)
+	$(ORFS) do-floorplan
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/2_*.log
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/3_*.log
+
+# EQUIVALENCE
+# eqcheck refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below. Scan shift is
+# held off and the scan outputs leave both designs.
+EQ_DIR = $(BUILD)/eqcheck
+comma = ,
+space = $(eval) $(eval)
+EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
+          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+
+$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/gelada_tmu.v
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top gelada_tmu $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings --threads $(THREADS) \
+	  -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	rm -rf $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/stages
+
+$(EQ_DIR)/in/net.v: $(ORFS_RESULTS)/3_place.odb flow/write_netlist.tcl scripts/drop_ports.py
+	mkdir -p $(EQ_DIR)/in
+	NETLIST_ODB=$< NETLIST_OUT=$(EQ_DIR)/placed.v $(LAYPNR) -exit flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	python3 scripts/drop_ports.py $(EQ_DIR)/placed.v $@ scan_out
+
+$(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'gelada_tmu'" \
+	  "verilog_design2_top: 'gelada_tmu'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $@
+
+.PHONY: eqcheck-run
+eqcheck-run: $(EQ_DIR)/job.yaml
+	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# EARLY SIGN-OFF INPUT
+$(ORFS_RESULTS)/3_place.def: $(ORFS_RESULTS)/3_place.odb
+	@test -f $@ || (echo "the placement wrote no DEF"; exit 1)
+
+# PICTURES
+$(BUILD)/images/layout.png: $(ORFS_RESULTS)/3_place.def flow/images.tcl
+	mkdir -p $(BUILD)/images
+	IMAGE_DEF=$< IMAGE_DIR=$(BUILD)/images QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/images.tcl > $(BUILD)/images/images.log 2>&1
+	test -s $(BUILD)/images/layout.png && test -s $(BUILD)/images/density.png
+	python3 scripts/png_palette.py --colours 8 $(BUILD)/images/layout.png $(BUILD)/images/layout_small.png
