@@ -1,0 +1,50 @@
+# Run from the project root; BUILD is the build folder of the root Makefile.
+BUILD ?= build
+
+export DESIGN_NAME = gelada_tmu
+export DESIGN_NICKNAME = gelada_tmu
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/gelada_tmu.v
+export SDC_FILE = constraints/flow.sdc
+export ASAP7_USE_VT = RVT LVT
+# The platform's default corner is the fast one.
+export CORNER = WC
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# CORNERS
+# The SRAMs have a typical view only; both corners take it, derated in the SDC.
+export CORNERS = SS FF
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform sets this list after the design's settings, so it is forced
+# here. Scan flops and clock gates stay out of repair, and DFFHQx4, latches
+# and flops with asynchronous pins have no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export DONT_USE_CELLS
+
+# FLOORPLAN
+# The outline comes from flow/floorplan.py, which sizes it from the netlist.
+-include $(BUILD)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(BUILD)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.62
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_floorplan.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = flow/placed_report.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

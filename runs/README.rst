@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run of the flow on the full design; the records beside this file
+give the runs that decided something. Timing is at SS with ideal clocks, hold
+at FF. Area is standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+   * - `synth_first.rst <synth_first.rst>`_, PendDepth 6
+     - synthesis
+     - +6 (estimate)
+     -
+     -
+     -
+     -
+     - 11,533
+   * - `pass_regions.rst <pass_regions.rst>`_, no regions
+     - placement, before repair
+     - -98.1
+     - -2,758.6
+     -
+     -
+     -
+     -
+   * - `pass_regions.rst <pass_regions.rst>`_, 20 um regions
+     - placement, before repair
+     - -76.7
+     - -7,785.1
+     - +14.0
+     -
+     -
+     -
+   * - `place_first.rst <place_first.rst>`_, before repair
+     - placement
+     - -103.9
+     - -9,575.6
+     - +13.9
+     - 0.099
+     - not routed
+     - 12,979
+   * - `place_first.rst <place_first.rst>`_, after repair
+     - placement
+     - +18.8
+     - 0
+     - +12.6
+     - 0.099
+     - not routed
+     - 13,353
+
+Overflow is the global placer's final density overflow.
