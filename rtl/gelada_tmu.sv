@@ -1,6 +1,6 @@
 // Top of GELADA-TMU, the texture unit front end of one GPU cluster.
 module gelada_tmu #(
-  parameter int PendDepth = 6
+  parameter int PendDepth = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -144,6 +144,7 @@ module gelada_tmu #(
       .clk        (clk),
       .rst_q1     (rst_q1),
       .rst_q2     (rst_q2[0]),
+      .checks_on  (checks_on),
       .test_mode  (test_mode),
       .req_valid  (req_valid[n]),
       .req_ready  (req_ready[n]),
@@ -183,6 +184,7 @@ module gelada_tmu #(
   tmu_arb u_arb (
     .clk           (clk),
     .rst_q2        (rst_q2[0]),
+    .checks_on     (checks_on),
     .test_mode     (test_mode),
     .stall_q       (stall_q[0]),
     .phase_q       (phase_q),
@@ -226,6 +228,7 @@ module gelada_tmu #(
   tmu_desc u_desc (
     .clk                 (clk),
     .rst_q2              (rst_q2[0]),
+    .checks_on           (checks_on),
     .test_mode           (test_mode),
     .stall_q             (stall_q[0]),
     .fe_hold             (fe_hold),
@@ -279,6 +282,7 @@ module gelada_tmu #(
 
   // AG2
   logic             split_busy;
+  logic             ag_busy;
   logic             tag_rd;
   logic [5:0]       tag_set_a;
   logic [5:0]       tag_set_b;
@@ -303,11 +307,13 @@ module gelada_tmu #(
   tmu_addr u_addr (
     .clk                 (clk),
     .rst_q2              (rst_q2[0]),
+    .checks_on           (checks_on),
     .test_mode           (test_mode),
     .stall_q             (stall_q[0]),
     .phase_q             (phase_q),
     .split_busy          (split_busy),
     .fe_hold             (fe_hold),
+    .ag_busy             (ag_busy),
     .dsc_valid           (dsc_valid),
     .dsc_id              (dsc_id),
     .dsc_base            (dsc_base),
@@ -443,6 +449,7 @@ module gelada_tmu #(
   logic                 bank_conflict;
   logic                 bank_busy_next;
   logic                 install_hold;
+  logic                 install_busy;
   logic                 install_we;
   logic [7:0]           install_row;
   logic [3:0][63:0]     install_data;
@@ -471,6 +478,7 @@ module gelada_tmu #(
     .bank_busy_next  (bank_busy_next),
     .tag_rd          (tag_rd),
     .install_hold    (install_hold),
+    .install_busy    (install_busy),
     .victim_set      (victim_set),
     .victim_ok       (victim_ok),
     .victim_way      (victim_way),
@@ -498,6 +506,7 @@ module gelada_tmu #(
 
   // PENDING BUFFER
   logic                  pend_avail;
+  logic                  pend_busy;
   logic                  pend_alloc;
   logic [2:0]            pend_entry;
   logic                  pend_launch;
@@ -557,7 +566,8 @@ module gelada_tmu #(
     .launch_id     (launch_id),
     .launch_split  (launch_split),
     .launch_pix    (launch_pix),
-    .launch_hold   (launch_hold)
+    .launch_hold   (launch_hold),
+    .pend_busy     (pend_busy)
   );
 
   // BANKS
@@ -566,15 +576,18 @@ module gelada_tmu #(
   logic                  fh_en1;
   logic                  fv_en1;
   logic [1:0][3:0][63:0] lane0_word;
-  logic [1:0][5:0]       lane0_texsel;
+  logic [1:0][3:0][3:0]  lane0_select;
+  logic [1:0][1:0]       lane0_half;
   logic [1:0][15:0]      lane0_weight;
   logic [1:0][3:0][63:0] lane1_word;
-  logic [1:0][5:0]       lane1_texsel;
+  logic [1:0][3:0][3:0]  lane1_select;
+  logic [1:0][1:0]       lane1_half;
   logic [1:0][15:0]      lane1_weight;
   logic                  fh_valid;
   logic [3:0]            fh_id;
   logic                  fh_split;
   logic [3:0]            fh_pix;
+  logic                  bank_busy;
 
   tmu_bank u_bank (
     .clk               (clk),
@@ -626,56 +639,51 @@ module gelada_tmu #(
     .fh_en1            (fh_en1),
     .fv_en1            (fv_en1),
     .lane0_word        (lane0_word),
-    .lane0_texsel      (lane0_texsel),
+    .lane0_select      (lane0_select),
+    .lane0_half        (lane0_half),
     .lane0_weight      (lane0_weight),
     .lane1_word        (lane1_word),
-    .lane1_texsel      (lane1_texsel),
+    .lane1_select      (lane1_select),
+    .lane1_half        (lane1_half),
     .lane1_weight      (lane1_weight),
     .fh_valid          (fh_valid),
     .fh_id             (fh_id),
     .fh_split          (fh_split),
-    .fh_pix            (fh_pix)
+    .fh_pix            (fh_pix),
+    .bank_busy         (bank_busy)
   );
 
   // CROSSBAR AND FILTER LANES
   // Lane 0 takes pixels 0 and 1, lane 1 pixels 2 and 3.
   logic [1:0][1:0][3:0][63:0] lane_word;
-  logic [1:0][1:0][5:0]       lane_texsel;
+  logic [1:0][1:0][3:0][3:0] lane_select;
+  logic [1:0][1:0][1:0]       lane_half;
   logic [1:0][1:0][15:0]      lane_weight;
   logic [1:0]                 lane_fh_en;
   logic [1:0]                 lane_fv_en;
   logic [1:0][1:0][31:0]      lane_color;
 
   assign lane_word = {lane1_word, lane0_word};
-  assign lane_texsel = {lane1_texsel, lane0_texsel};
+  assign lane_select = {lane1_select, lane0_select};
+  assign lane_half = {lane1_half, lane0_half};
   assign lane_weight = {lane1_weight, lane0_weight};
   assign lane_fh_en = {fh_en1, fh_en0};
   assign lane_fv_en = {fv_en1, fv_en0};
 
   for (genvar q = 0; q < 2; q++) begin : g_lane
-    logic [1:0][1:0]       x0;
-    logic [1:0][1:0]       x1;
-    logic [1:0]            y0_odd;
-    logic [1:0]            y1_odd;
     logic [1:0][7:0]       wx;
     logic [1:0][7:0]       wy;
     logic [1:0][3:0][31:0] texel;
 
     for (genvar k = 0; k < 2; k++) begin : g_pixel
-      assign x0[k] = lane_texsel[q][k][1:0];
-      assign x1[k] = lane_texsel[q][k][3:2];
-      assign y0_odd[k] = lane_texsel[q][k][4];
-      assign y1_odd[k] = lane_texsel[q][k][5];
       assign wx[k] = lane_weight[q][k][7:0];
       assign wy[k] = lane_weight[q][k][15:8];
     end
 
     tmu_xbar u_xbar (
       .word   (lane_word[q]),
-      .x0     (x0),
-      .x1     (x1),
-      .y0_odd (y0_odd),
-      .y1_odd (y1_odd),
+      .select (lane_select[q]),
+      .half   (lane_half[q]),
       .texel  (texel)
     );
 
@@ -693,6 +701,7 @@ module gelada_tmu #(
 
   // RETURN
   logic ret_block;
+  logic ret_busy;
 
   tmu_ret u_ret (
     .clk           (clk),
@@ -720,10 +729,16 @@ module gelada_tmu #(
     .ret_data      (ret_data),
     .id_free_valid (id_free_valid),
     .id_free       (id_free),
-    .ret_block     (ret_block)
+    .ret_block     (ret_block),
+    .ret_busy      (ret_busy)
   );
 
   // STALL
+  logic pipe_empty;
+
+  assign pipe_empty = ~(|head_valid) & ~arb_lookup & ~arb_write & ~dsc_valid & ~ag_busy & ~split_busy
+                    & ~tc_valid & ~bank_busy & ~ret_busy & ~pend_busy & ~install_busy;
+
   tmu_stall #(
     .Copies (6)
   ) u_stall (
@@ -735,6 +750,7 @@ module gelada_tmu #(
     .bank_conflict (bank_conflict),
     .install_hold  (install_hold),
     .ret_block     (ret_block),
+    .pipe_empty    (pipe_empty),
     .stall_q       (stall_q),
     .phase_q       (phase_q)
   );

@@ -2,11 +2,13 @@
 module tmu_addr (
   input  logic             clk,
   input  logic             rst_q2,
+  input  logic             checks_on,
   input  logic             test_mode,
   input  logic             stall_q,
   input  logic             phase_q,
   input  logic             split_busy,
   output logic             fe_hold,
+  output logic             ag_busy,      // AG1 or AG2 holds a lookup
 
   // DSC output register, lookup fields
   input  logic             dsc_valid,
@@ -320,6 +322,8 @@ module tmu_addr (
   assign tag_set_a = phase_q ? set_of(line_q[2][10:0]) : set_of(line[0][10:0]);
   assign tag_set_b = phase_q ? set_of(line_q[3][10:0]) : set_of(line[1][10:0]);
 
+  assign ag_busy = ag1_valid_q | valid_q;
+
   // BUNDLE
   assign lk_valid = valid_q & phase_q;
   assign lk_id = id_q;
@@ -342,7 +346,7 @@ module tmu_addr (
   // CHECKS
   // Lookups reach DSC in phase 1 and AG2 in phase 0, whenever the front end moves.
   always_ff @(posedge clk) begin
-    if (rst_q2 && fe_advance) begin
+    if (checks_on && fe_advance) begin
       assert (!(dsc_valid && !phase_q));
       assert (!(ag1_valid_q && phase_q));
     end

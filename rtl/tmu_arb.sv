@@ -2,6 +2,7 @@
 module tmu_arb (
   input  logic             clk,
   input  logic             rst_q2,
+  input  logic             checks_on,
   input  logic             test_mode,
   input  logic             stall_q,
   input  logic             phase_q,
@@ -52,23 +53,42 @@ module tmu_arb (
   assign advance = ~stall_q & ~fe_hold;
 
   // WRITE NUMBERING
-  // Packets accepted in one cycle are ordered by port, port 0 first.
-  logic [3:0] write_count_q;
+  // Packets accepted in one cycle are ordered by port, port 0 first. The count plus 0 to 4
+  // is formed from the register alone, and each port's write then moves the choice along
+  // by one in a single select, so the port inputs see four selects and no carry chain.
+  logic [3:0]      write_count_q;
+  logic [4:0][3:0] after_none;     // write_count_q + k
+  logic [3:0][3:0] after_port0;    // k writes more, counted from after port 0
+  logic [2:0][3:0] after_port1;
+  logic [1:0][3:0] after_port2;
+  logic [3:0]      after_port3;
 
   always_comb begin
-    logic [3:0] count;
-    count = write_count_q;
-    for (int port = 0; port < 4; port++) begin
-      in_seq[port] = count;
-      count = count + {3'b000, in_write[port]};
+    for (int k = 0; k < 5; k++) begin
+      after_none[k] = write_count_q + 4'(k);
     end
+    for (int k = 0; k < 4; k++) begin
+      after_port0[k] = in_write[0] ? after_none[k + 1] : after_none[k];
+    end
+    for (int k = 0; k < 3; k++) begin
+      after_port1[k] = in_write[1] ? after_port0[k + 1] : after_port0[k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      after_port2[k] = in_write[2] ? after_port1[k + 1] : after_port1[k];
+    end
+    after_port3 = in_write[3] ? after_port2[1] : after_port2[0];
   end
+
+  assign in_seq[0] = write_count_q;
+  assign in_seq[1] = after_port0[0];
+  assign in_seq[2] = after_port1[0];
+  assign in_seq[3] = after_port2[0];
 
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       write_count_q <= 4'd0;
     end else begin
-      write_count_q <= in_seq[3] + {3'b000, in_write[3]};
+      write_count_q <= after_port3;
     end
   end
 
@@ -160,6 +180,23 @@ module tmu_arb (
 
   assign need = quad_ok & ~attach;
 
+  // Heads that equal another port's head lead first, so that equal quads leave together
+  // and their ports stay in step under full load. After a lone head has been passed
+  // over, the next lookup goes by plain round robin.
+  logic [3:0] paired;
+  logic [3:0] candidate;
+  logic       pairs_first_q;
+  logic       passed_over;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      paired[port] = need[port] & ((need & head_equal[port]) != 4'b0000);
+    end
+  end
+
+  assign candidate = pairs_first_q && paired != 4'b0000 ? paired : need;
+  assign passed_over = pairs_first_q & (paired != 4'b0000) & ((need & ~paired) != 4'b0000);
+
   always_comb begin
     logic found;
     found = 1'b0;
@@ -168,7 +205,7 @@ module tmu_arb (
     for (int k = 0; k < 4; k++) begin
       logic [1:0] port;
       port = rr_q + 2'(k);
-      if (!found && need[port]) begin
+      if (!found && candidate[port]) begin
         found = 1'b1;
         leader[port] = 1'b1;
         leader_index = port;
@@ -194,7 +231,8 @@ module tmu_arb (
   logic [3:0] data_sel;
   key_t       data_key;
 
-  assign data_sel = lookup_ports | write_sel;
+  // Merged heads carry the leader's key, so the leader alone selects the data.
+  assign data_sel = (issue ? leader : 4'b0000) | write_sel;
 
   always_comb begin
     data_key = '0;
@@ -248,10 +286,12 @@ module tmu_arb (
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       rr_q <= 2'd0;
+      pairs_first_q <= 1'b1;
       applied_q <= 4'd0;
     end else if (advance) begin
       if (issue) begin
         rr_q <= leader_index + 2'd1;
+        pairs_first_q <= ~passed_over;
       end
       if (write_go) begin
         applied_q <= applied_q + 4'd1;
@@ -405,7 +445,7 @@ module tmu_arb (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_q2) begin
+    if (checks_on) begin
       assert (!(id_free_valid && free_q[id_free]));
       assert (!(id_free_valid && have_id_q && id_free == next_id_q));
       assert (!(write_ok != 4'b0000 && (write_ok & (write_ok - 4'd1)) != 4'b0000));

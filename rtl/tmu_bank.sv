@@ -63,17 +63,20 @@ module tmu_bank (
   output logic                  fh_en1,
   output logic                  fv_en1,
   output logic [1:0][3:0][63:0] lane0_word,
-  output logic [1:0][5:0]       lane0_texsel,
+  output logic [1:0][3:0][3:0]  lane0_select,  // [pixel][texel][bank], one-hot
+  output logic [1:0][1:0]       lane0_half,    // [pixel]: x0[0], x1[0]
   output logic [1:0][15:0]      lane0_weight,
   output logic [1:0][3:0][63:0] lane1_word,
-  output logic [1:0][5:0]       lane1_texsel,
+  output logic [1:0][3:0][3:0]  lane1_select,
+  output logic [1:0][1:0]       lane1_half,
   output logic [1:0][15:0]      lane1_weight,
 
   // RESULT IN FH
   output logic                  fh_valid,
   output logic [3:0]            fh_id,
   output logic                  fh_split,
-  output logic [3:0]            fh_pix
+  output logic [3:0]            fh_pix,
+  output logic                  bank_busy      // BANK or FH holds a lookup or a launch
 );
 
   logic step;
@@ -296,9 +299,21 @@ module tmu_bank (
   end
 
   // LANE SIDEBAND
-  logic [1:0]            side_en;
-  logic [1:0][1:0][5:0]  side_texsel_q;  // [pass][pixel of the pass]
-  logic [1:0][1:0][15:0] side_weight_q;
+  // The texel selects are decoded here into one-hot banks, so that the crossbar behind
+  // the register is a single AND-OR.
+  logic [1:0]                 side_en;
+  logic [1:0][1:0][3:0][3:0]  side_select_q;  // [pass][pixel of the pass][texel][bank]
+  logic [1:0][1:0][1:0]       side_half_q;
+  logic [1:0][1:0][15:0]      side_weight_q;
+
+  // Texel (x, y) is in bank {y[0], x[1]}.
+  function automatic logic [3:0][3:0] texel_banks(input logic y1_odd, input logic y0_odd,
+                                                  input logic x1_high, input logic x0_high);
+    texel_banks[0] = 4'b0001 << {y0_odd, x0_high};
+    texel_banks[1] = 4'b0001 << {y0_odd, x1_high};
+    texel_banks[2] = 4'b0001 << {y1_odd, x0_high};
+    texel_banks[3] = 4'b0001 << {y1_odd, x1_high};
+  endfunction
 
   assign side_en = first & {2{bank_launch_q | bank_hit_q}};
 
@@ -312,20 +327,23 @@ module tmu_bank (
       .gclk      (side_clk)
     );
 
-    logic [1:0][5:0]  texsel_r;
-    logic [1:0][15:0] weight_r;
+    logic [1:0][5:0]       texsel;
+    logic [1:0][3:0][3:0]  select_r;
+    logic [1:0][1:0]       half_r;
+    logic [1:0][15:0]      weight_r;
+
+    assign texsel = bank_launch_q ? launch_texsel : bank_texsel_q[2 * q +: 2];
 
     always_ff @(posedge side_clk) begin
-      if (bank_launch_q) begin
-        texsel_r <= launch_texsel;
-        weight_r <= launch_weight;
-      end else begin
-        texsel_r <= bank_texsel_q[2 * q +: 2];
-        weight_r <= bank_weight_q[2 * q +: 2];
+      for (int k = 0; k < 2; k++) begin
+        select_r[k] <= texel_banks(texsel[k][5], texsel[k][4], texsel[k][3], texsel[k][1]);
+        half_r[k] <= {texsel[k][2], texsel[k][0]};
       end
+      weight_r <= bank_launch_q ? launch_weight : bank_weight_q[2 * q +: 2];
     end
 
-    assign side_texsel_q[q] = texsel_r;
+    assign side_select_q[q] = select_r;
+    assign side_half_q[q] = half_r;
     assign side_weight_q[q] = weight_r;
   end
 
@@ -352,6 +370,7 @@ module tmu_bank (
   assign fh_id = fh_id_q;
   assign fh_split = fh_split_q;
   assign fh_pix = fh_pix_q;
+  assign bank_busy = bank_look_q | bank_launch_q | fh_valid_q;
 
   // LANES
   // Lane 0 filters pass 0 while the slot is in BANK phase 1, lane 1 filters pass 1 one cycle later.
@@ -361,10 +380,12 @@ module tmu_bank (
   assign fv_en1 = step & fh_valid_q;
 
   assign lane0_word = word_q[0];
-  assign lane0_texsel = side_texsel_q[0];
+  assign lane0_select = side_select_q[0];
+  assign lane0_half = side_half_q[0];
   assign lane0_weight = side_weight_q[0];
   assign lane1_word = word_q[1];
-  assign lane1_texsel = side_texsel_q[1];
+  assign lane1_select = side_select_q[1];
+  assign lane1_half = side_half_q[1];
   assign lane1_weight = side_weight_q[1];
 
   // CHECKS

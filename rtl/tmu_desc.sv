@@ -2,6 +2,7 @@
 module tmu_desc (
   input  logic             clk,
   input  logic             rst_q2,
+  input  logic             checks_on,
   input  logic             test_mode,
   input  logic             stall_q,
   input  logic             fe_hold,
@@ -140,7 +141,7 @@ module tmu_desc (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_q2) begin
+    if (checks_on) begin
       assert (!(arb_lookup && arb_write));
     end
   end

@@ -3,6 +3,7 @@ module tmu_ingress (
   input  logic        clk,
   input  logic        rst_q1,
   input  logic        rst_q2,
+  input  logic        checks_on,
   input  logic        test_mode,
 
   // request port
@@ -118,7 +119,7 @@ module tmu_ingress (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_q2) begin
+    if (checks_on) begin
       assert (!(head_pop && !head_valid_q));
       assert (!(push && head_valid_q && second_valid_q));
     end

@@ -22,6 +22,7 @@ module tmu_miss (
   input  logic                 bank_busy_next,
   input  logic                 tag_rd,
   output logic                 install_hold,
+  output logic                 install_busy,  // a fill line waits or an install runs
 
   // VICTIM
   output logic [5:0]           victim_set,
@@ -368,6 +369,7 @@ module tmu_miss (
     end
   end
 
+  assign install_busy = pick_ok_q | c1_q | c2_q | (|fb_full_q);
   assign install_c1 = c1_q;
   assign install_c2 = c2_q;
   assign install_set = set_q;

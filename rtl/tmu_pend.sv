@@ -1,6 +1,6 @@
 // Pending buffer of missed lookups and the two launch registers.
 module tmu_pend #(
-  parameter int PendDepth = 6
+  parameter int PendDepth = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_q2,
@@ -53,7 +53,8 @@ module tmu_pend #(
   output logic [1:0]                 launch_split,
   output logic [1:0][3:0]            launch_pix,
 
-  output logic                       launch_hold
+  output logic                       launch_hold,
+  output logic                       pend_busy   // some entry is valid
 );
 
   localparam int N = PendDepth;
@@ -378,6 +379,7 @@ module tmu_pend #(
   end
 
   assign launch_hold = hold_q;
+  assign pend_busy = |valid_q;
 
   // CHECKS
   always_ff @(posedge clk) begin

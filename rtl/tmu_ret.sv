@@ -34,7 +34,8 @@ module tmu_ret (
 
   output logic                  id_free_valid,
   output logic [3:0]            id_free,
-  output logic                  ret_block
+  output logic                  ret_block,
+  output logic                  ret_busy       // RET holds a lookup
 );
 
   logic open;
@@ -61,6 +62,8 @@ module tmu_ret (
       stage_pix_q <= fh_pix;
     end
   end
+
+  assign ret_busy = stage_valid_q;
 
   // ASSEMBLY
   // Both lanes hold their colours in RET phase 0. The four lookups of a split quad each add

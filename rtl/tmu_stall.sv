@@ -12,6 +12,7 @@ module tmu_stall #(
   input  logic              bank_conflict,  // a pass reads one bank twice
   input  logic              install_hold,   // the install sequencer takes the next cycle
   input  logic              ret_block,      // the next result cannot leave RET
+  input  logic              pipe_empty,     // nothing from ARB to RET, no entry, no install
 
   output logic [Copies-1:0] stall_q,  // 0 north, 1 centre, 2 west, 3 east, 4 south, 5 ret
   output logic              phase_q
@@ -37,11 +38,13 @@ module tmu_stall #(
   end
 
   // PHASE
+  // The phase rests at 1 while the pipeline is empty, so that ARB can issue a new quad
+  // in the first cycle after it is taken.
   always_ff @(posedge clk) begin
     if (!rst_q2[1]) begin
       phase_q <= 1'b0;
     end else begin
-      phase_q <= phase_q ^ ~stall_q[1];
+      phase_q <= (phase_q ^ ~stall_q[1]) | pipe_empty;
     end
   end
 
