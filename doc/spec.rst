@@ -132,8 +132,8 @@ is pixels 2 and 3). Quads that merge or attach cost no lookup.
      - ``tmu_stall``, ``tmu_reset``, ``tmu_pt``
      - stall clones and phase, reset copies, pass-through
 
-SRAMs sit behind ``tmu_sram_tag`` and ``tmu_sram_bank``. Shared types and the
-parameter ``PendDepth`` are in ``tmu_pkg``.
+SRAMs sit behind ``tmu_sram_tag`` and ``tmu_sram_bank``. ``PendDepth`` is a
+parameter of ``gelada_tmu``, passed down to ``tmu_pend``.
 
 Slots and phase
 ~~~~~~~~~~~~~~~
@@ -362,8 +362,9 @@ Miss path
 ---------
 
 A missed lookup takes a pending buffer entry at TCMP and completes there without
-the lookup pipeline. ``PendDepth`` is 6 (4 to 8 allowed), set after the first
-synthesis to bring the cell count nearest to 50,000. An entry holds the lookup
+the lookup pipeline. ``PendDepth`` is 4 (4 to 8 allowed). It was set after the
+first synthesis, which gave 68,858 cells at depth 4 and 76,783 at depth 8, so 4
+is the depth nearest the planned 50,000 (runs/synth_first.rst). An entry holds the lookup
 id, pixel mask, weights and texel selects, and one 64-bit word per pixel and
 bank (4 x 4 words) with a written flag and the line it comes from. Words of
 lines that hit are written from the lookup's own bank passes, and words of

@@ -295,17 +295,15 @@ Not covered
 Known misses
 ------------
 
-On the RTL at the time of writing, every run passes but one, and two figures
-miss.
+On the RTL of the commit that fixed the arbiter's leader choice, every run
+passes, and the figures are 13 cycles of hit latency, 1.000 cycles per accepted
+quad and 2.000 cycles per lookup. Two earlier misses are kept here because they
+shaped the bench.
 
-- ``random +seed=3`` with a random start stops at the first edge on the RTL's
-  own immediate assertions (``tmu_miss``, ``tmu_bank``, ``tmu_arb``,
-  ``tmu_tag``, ``tmu_pend``). Their guard, ``rst_q2``, is itself random before
-  the reset has acted. The run stays in the list.
-- ``hit_latency_cycles`` is 14. A quad taken in a cycle that reaches ARB in
-  phase 0 waits one cycle for its issue slot, and the specification states 13.
-  The limit is 14.
-- ``accept_interval_cycles`` is 1.26 and ``lookup_interval_cycles`` 2.52,
-  against 1.0 and 2.0. An earlier RTL gave 1.000 and 2.000 with the same
-  bench. With the current one, far fewer equal quads are taken in one cycle
-  (75 groups against 738), and fewer repeats attach.
+- A random start fired the RTL's own assertions at the first edge, since their
+  guard was a reset stage that is itself random before the reset has acted.
+  The assertions are now gated by the port reset and both reset stages.
+- Under full load the arbiter could settle into popping equal quads one at a
+  time, so repeats took lookups of their own (1.26 and 2.52 cycles). The
+  workload's figures depend on that state, so the run is repeated over seeds
+  when the arbiter changes.
