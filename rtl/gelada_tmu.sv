@@ -700,8 +700,9 @@ module gelada_tmu #(
   end
 
   // RETURN
-  logic ret_block;
-  logic ret_busy;
+  logic       ret_closed;
+  logic [3:0] ret_need;
+  logic       ret_busy;
 
   tmu_ret u_ret (
     .clk           (clk),
@@ -729,7 +730,8 @@ module gelada_tmu #(
     .ret_data      (ret_data),
     .id_free_valid (id_free_valid),
     .id_free       (id_free),
-    .ret_block     (ret_block),
+    .ret_closed    (ret_closed),
+    .ret_need      (ret_need),
     .ret_busy      (ret_busy)
   );
 
@@ -749,7 +751,9 @@ module gelada_tmu #(
     .mt_short      (mt_short),
     .bank_conflict (bank_conflict),
     .install_hold  (install_hold),
-    .ret_block     (ret_block),
+    .ret_closed    (ret_closed),
+    .ret_need      (ret_need),
+    .ret_ready     (ret_ready),
     .pipe_empty    (pipe_empty),
     .stall_q       (stall_q),
     .phase_q       (phase_q)

@@ -64,7 +64,7 @@ module tmu_addr (
   logic        ag1_clk;
   logic [3:0]  ag1_id_q;
   logic [33:0] ag1_base_q;
-  logic [3:0]  ag1_log2_width_q;
+  logic [3:0]  ag1_row_shift_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
@@ -84,7 +84,7 @@ module tmu_addr (
   always_ff @(posedge ag1_clk) begin
     ag1_id_q <= dsc_id;
     ag1_base_q <= dsc_base;
-    ag1_log2_width_q <= dsc_base_log2_width;
+    ag1_row_shift_q <= dsc_base_log2_width > 4'd2 ? dsc_base_log2_width - 4'd2 : 4'd0;
   end
 
   // SPLIT SEQUENCER
@@ -189,14 +189,12 @@ module tmu_addr (
 
   // LINE ADDRESSES
   // TW is a power of two and a tile column is below TW, so ty * TW + tx needs no adder.
-  logic [3:0]  row_shift;
   logic [19:0] offset_a;
   logic [19:0] offset_b;
   logic [3:0][33:0] line;
 
-  assign row_shift = ag1_log2_width_q > 4'd2 ? ag1_log2_width_q - 4'd2 : 4'd0;
-  assign offset_a = {10'h000, row_a} << row_shift;
-  assign offset_b = {10'h000, row_b} << row_shift;
+  assign offset_a = {10'h000, row_a} << ag1_row_shift_q;
+  assign offset_b = {10'h000, row_b} << ag1_row_shift_q;
 
   assign line[0] = ag1_base_q + {14'h0000, offset_a | {10'h000, column_a}};
   assign line[1] = ag1_base_q + {14'h0000, offset_a | {10'h000, column_b}};

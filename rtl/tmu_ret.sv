@@ -34,7 +34,8 @@ module tmu_ret (
 
   output logic                  id_free_valid,
   output logic [3:0]            id_free,
-  output logic                  ret_block,
+  output logic                  ret_closed,
+  output logic [3:0]            ret_need,
   output logic                  ret_busy       // RET holds a lookup
 );
 
@@ -203,9 +204,11 @@ module tmu_ret (
     logic [7:0]   tag_r;
     logic [127:0] data_r;
 
+    // A port register loads only with wait_go or result_go, so wait_valid_q picks the source
+    // and keeps the ready inputs off the wide data select.
     always_ff @(posedge port_clk) begin
-      tag_r <= wait_go ? wait_tags_q[n] : table_tag_q[stage_id_q][n];
-      data_r <= wait_go ? wait_data_q : merged;
+      tag_r <= wait_valid_q ? wait_tags_q[n] : table_tag_q[stage_id_q][n];
+      data_r <= wait_valid_q ? wait_data_q : merged;
     end
 
     assign ret_tag_q[n] = tag_r;
@@ -231,7 +234,10 @@ module tmu_ret (
     end
   end
 
-  assign ret_block = next_consume & next_final & wait_valid_q & ~wait_go;
+  // The stall is next_consume & next_final & wait_valid_q & ~wait_go. It is split here so
+  // that the ready inputs enter the stall registers through their own last gates.
+  assign ret_need = {4{next_consume & next_final & wait_valid_q}} & wait_ports_q;
+  assign ret_closed = |ret_need & ~open;
 
   // LOOKUP IDS AND SPLIT QUADS
   logic       id_free_valid_q;

@@ -11,7 +11,9 @@ module tmu_stall #(
   input  logic              mt_short,       // too few free miss table lines for that lookup
   input  logic              bank_conflict,  // a pass reads one bank twice
   input  logic              install_hold,   // the install sequencer takes the next cycle
-  input  logic              ret_block,      // the next result cannot leave RET
+  input  logic              ret_closed,     // the waiting result needs a port while the ports are closed
+  input  logic [3:0]        ret_need,       // the waiting result needs this port and would block RET
+  input  logic [3:0]        ret_ready,
   input  logic              pipe_empty,     // nothing from ARB to RET, no entry, no install
 
   output logic [Copies-1:0] stall_q,  // 0 north, 1 centre, 2 west, 3 east, 4 south, 5 ret
@@ -19,15 +21,20 @@ module tmu_stall #(
 );
 
   logic tcmp_block;
-  logic stall_d;
+  logic early;
 
   assign tcmp_block = tcmp_wait & (~pend_avail | mt_short);
-  assign stall_d = tcmp_block | bank_conflict | ret_block | install_hold;
+  assign early = tcmp_block | bank_conflict | ret_closed | install_hold;
 
   // CLONES
-  // The copies share one next-state function and must not be merged, because each one
-  // drives the clock-gate enables of its own region.
+  // The copies must not be merged, because each one drives the clock-gate enables of its
+  // own region. Every copy has its own gates from the ready inputs, so that each can be
+  // placed near its register. The ready inputs arrive late and pass two gates at most.
   for (genvar r = 0; r < Copies; r++) begin : g_clone
+    (* keep *) logic stall_d;
+
+    assign stall_d = early | (|(ret_need & ~ret_ready));
+
     always_ff @(posedge clk) begin
       if (!rst_q2[r]) begin
         stall_q[r] <= 1'b0;
