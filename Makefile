@@ -67,3 +67,23 @@ fpcheck-bad: $(PLACED_DEF) scripts/check_floorplan.py tests/cases/pin_on_wrong_e
 	python3 scripts/check_floorplan.py --floorplan $(ORFS_RESULTS)/2_floorplan.def \
 	  --placed $(BUILD)/tests/missing.def > $(BUILD)/tests/missing.log 2>&1; \
 	  test $$? -eq 2 && grep "no such file" $(BUILD)/tests/missing.log
+
+# MODELS AND BENCH
+.PHONY: model model-test bench-signoff ci
+
+# Murphi models of the fill link and the miss pipeline; run outside CI.
+model:
+	bash formal/run_models.sh
+
+model-test:
+	python3 -m pytest model -q
+
+SIGNOFF_CONFIG = signoff/gelada_tmu.toml
+CI_CHECKS = lock,design,bench,mutants,goals
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
+
+# CI: function checks, the flow through global placement with its own checks,
+# equivalence of the placed netlist with the RTL, and the early sign-off run.
+ci: model-test bench-signoff place fpcheck-bad eqcheck early

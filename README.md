@@ -1,0 +1,72 @@
+# GELADA-TMU
+
+GELADA-TMU is the texture unit front end of one GPU cluster. Four shader cores
+send quads of texel-space coordinates on four valid/ready ports. The block
+merges equal quads, reads the texels through an 8 KB two-way cache built from
+eight SRAM macros, filters them bilinearly in RGBA8, and returns one 128-bit
+result per quad. Misses go to the adjacent cluster L1 over a credit-based fill
+link. A 288-bit bus of the neighbouring cluster crosses the block in two flop
+stages. It is one flat hard block on ASAP7, closed at 1.0 GHz.
+
+![Placed layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column](runs/place_layout.png)
+
+## Targets and results
+
+Each figure names its run; the run records in runs/ give the commit and the
+report lines behind it. The block is not signed off: no sign-off run has
+judged a routed layout yet.
+
+| target | limit | measured | run, commit |
+| --- | --- | --- | --- |
+| hit latency | at most 14 cycles | 13 cycles | sign-off bench run, 12380de |
+| quads accepted, half repeats, all ports busy | at most 1.0 cycles per quad | 1.000 | sign-off bench run, 12380de |
+| lookups on hits without bank conflicts | at most 2.0 cycles per lookup | 2.000 | sign-off bench run, 12380de |
+| cells | about 50,000 planned | 68,858 at PendDepth 4 | runs/synth_first.rst, cf43174 |
+| setup at SS, 1.000 ns, OCV 5%, placed, ideal clock | no worse than -50 ps at placement | -103.9 ps before and +18.8 ps after placement repair | runs/place_first.rst, cf43174 (PendDepth 6) |
+| hold at FF, placed, ideal clock | 0 ps | +12.6 ps | runs/place_first.rst, cf43174 |
+| starting utilization | 53% | 53.41% | runs/place_first.rst, cf43174 |
+| outline | 1.5:1 east-west | 216.432 x 144.180 um | runs/place_first.rst, cf43174 |
+| SLVT share | at most 28% of cells | 0% | runs/place_first.rst, cf43174 |
+| scan | 8 balanced chains | 8 chains of 2,487 and 2,488 flops | runs/place_first.rst, cf43174 |
+| setup and hold after the clock tree and routing, both modes | 0 ps | open | |
+| static IR drop | 2% per rail | open | |
+| DRC, LVS, antennas | clean | open | |
+
+## Status
+
+Closed:
+- specification, interface, integration notes and the review record (doc/);
+- Murphi models of the fill link and the miss pipeline (`make model`, outside CI);
+- full RTL at PendDepth 4 and a self-checking testbench whose twelve runs pass;
+- synthesis, floorplan, scan and placement at full size, with equivalence of
+  the placed netlist to the RTL.
+
+Open (also in signoff/pending where sign-off judges the item):
+- mutants: the benches caught 23 of 30 mutants over all modules (85% needed);
+- clock tree, routing, GDS and a whole sign-off run in both modes;
+- RTL freeze is not declared.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| doc/ | specification, interface, integration notes, design review, verification plan, protocol models |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | self-checking testbench and simulation models of the macros and the clock gate |
+| model/ | bit-exact reference model in Python and its vector generator |
+| formal/ | Murphi models of the fill link and the miss pipeline |
+| constraints/ | SDC by mode |
+| flow/ | flow settings, floorplan generator and layout scripts |
+| tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
+| signoff/ | sign-off configuration, the specification's locked limits, open items |
+| scripts/ | own checks of targets that sign-off does not measure |
+| runs/ | run table, run records, layout pictures |
+| tests/ | test inputs written here (cases/) |
+
+## Testing
+
+The test command is `make ci`, which CI runs through `.ci/run`.
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
+OpenROAD-flow-scripts, Verilator, Python 3 with pytest, and the tools listed in
+tools/README.rst.
