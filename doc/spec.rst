@@ -146,8 +146,9 @@ issues a new lookup only in a cycle with ``phase_q`` = 1, so that it reaches AG2
 three cycles later in phase 0. Descriptor writes and attaches pass ARB in either
 phase.
 
-While ARB, DSC, AG1, AG2, TCMP, BANK and FH hold no lookup and no launch, and
-no complete pending entry waits, ``phase_q`` is held at 1. A quad that arrives
+While no ingress head is valid, ARB, DSC, AG1, AG2, TCMP, BANK, FH and RET
+hold no lookup, no split quad is in flight, no pending entry is valid and no
+fill line waits or installs, ``phase_q`` is held at 1. A quad that arrives
 at an idle block therefore issues in its first ARB cycle.
 
 Hit schedule
@@ -338,12 +339,14 @@ return). When a clone is high in cycle t, every pipeline register from ARB to
 RET in its region keeps its value at the edge that ends cycle t. The causes are
 these.
 
-- The pending buffer cannot take a miss. It is raised in a lookup's first TCMP
-  cycle when no entry is free or complete and the lookup has missed line 0 or
-  line 1 or uses line 2 or line 3, which are not compared yet. The lookup then
-  waits in its second TCMP cycle, where the compare of lines 2 and 3 is
-  repeated, and the stall drops as soon as the lookup hits or an entry is free
-  or complete.
+- The pending buffer or the miss table cannot take a miss. The cause is
+  predicted from registered compare results in a lookup's first TCMP cycle: it
+  is raised when some line slot that the lookup uses is not yet a known hit, and
+  there is no free or complete entry, or fewer free miss-table rows than the
+  slots that may miss and are not already in the table. The lookup then waits in
+  its second TCMP cycle until the compares of all its lines are registered and
+  it either hits or finds room. A hit can therefore lose one or two cycles while
+  the buffer is full, and the testbench bounds such a hit at 16 cycles.
 - A bank conflict in the next pass, from the conflict flags that AG2 computed.
 - An install that takes its two bank cycles by the stall.
 - A result in RET that will still wait after the next edge while another result
@@ -409,10 +412,9 @@ Miss table, fill buffer and credits
 
 The miss table holds 8 lines, each requested or arrived. A missing line that is
 in the miss table or in the fill buffer is not requested again. A lookup enters
-its missing lines only after it holds an entry. Lines that find no free row stay
-marked as unrequested in the entry and are entered oldest entry first as rows
-free, each after a fresh search of the miss table and fill buffer, at most one
-line per cycle. A full miss table therefore never stalls the pipeline. Capture
+its missing lines only after it holds an entry, and it takes an entry only when
+the miss table has a row for each of its new lines, so a short miss table stalls
+the pipeline through the cause above. Capture
 matches by line address, so it also reaches entries whose line is not yet
 requested.
 

@@ -133,6 +133,16 @@ Checkers
      - in the directed cases of R2 to R5 and cases 2 and 4, every quad that
        needs the watched line arrives while it is in flight, and the line must
        be requested exactly once
+   * - residency
+     - in the residency case, exactly the lines that the bench's copy of the
+       tags lacks are requested, each once (see below)
+   * - hit latency
+     - every uncontended hit of the latency run and of the residency case
+       returns within the specification's limit of 14 cycles, and a hit
+       behind quads that hold the miss table within 16 cycles
+   * - throughput
+     - in every workload window, at most 1.0 cycles per accepted quad and
+       2.0 cycles per new quad, with 1% for the ends of the window
    * - ports closed in reset
      - ``reqN_ready``, ``retN_valid``, ``fill_req_valid`` and
        ``fill_rsp_credit`` are low while the reset holds them (see below)
@@ -151,6 +161,47 @@ may lag the freeing of its slot. A second request for a line therefore counts
 as a repeat only while the earlier request is outstanding or in the cycle right
 after its second beat, when the line is certainly still in the fill buffer.
 Later repeats are caught by the requested-once checks of the directed cases.
+
+Cache residency
+---------------
+
+The interface specification leaves the cache visible only in timing, but the
+specification fixes its organisation, and the bench holds the block to it where
+nothing else is in flight. The residency case sends one quad at a time and
+waits for the block to drain after each. The bench keeps its own copy of the
+tags, with the set function of the specification, two ways per set and one
+most recently used bit per set. A captured line is then always installed,
+because no other lookup can protect a way. It goes into an invalid way if the
+set has one, and otherwise over the least recently used way. A hit makes its
+way the most recently used. So each quad must request exactly the lines that
+the copy lacks, once each, and no other. A quad with two lines in one set is
+skipped, because the order of their updates is not fixed.
+
+The case uses four textures of 8 x 8 tiles whose bases differ only in line
+address bits 28, 29 and 30, so that tile (tx, ty) of each is in set
+8 ty + tx and tags differ in one high bit. We fill both ways of all 64 sets,
+then read every line again from quads at tile corners that are moved by one
+tile column, row or both, so that each resident line is read in every slot
+of a lookup and through both tag copies. A 4-cycle reset follows. It empties
+the cache, so every line is requested again, the line of way 0 of a set
+before the line of way 1. Then 80 random quads over the four textures check
+the choice of the victim.
+
+Hit latency with waiting misses
+-------------------------------
+
+The stall for a full pending buffer or a short miss table is raised only for
+a lookup that may need an entry or miss table rows, and only until its tag
+compares are done. The specification gives no latency for a hit behind
+waiting misses, so the bench takes its own bound from that rule. The two
+tag compare cycles can each be stalled once, and the quad can wait one cycle
+for a phase-1 issue slot, because the block is not idle while entries are
+held. A hit that arrives
+while other quads hold the miss table therefore returns within
+13 + 2 + 1 = 16 cycles. The ``pending`` run holds 8 lines of two quads at the
+L1 and then offers hits that use one line and four lines. A stall that stays
+up without a lookup that needs it freezes the pipeline until the fills
+return and fails this bound.
 
 Reset
 -----
@@ -190,15 +241,17 @@ run it outside the sign-off.
        quads repeats of a quad another port had taken in the last 3 cycles or
        the same new quad on two ports at once, all hits without bank
        conflicts, all readies high. Figures over 4000 cycles, activity for
-       power
+       power. Then 6 restarts from idle, each with a window of 1000 cycles,
+       because the arbiter can settle into different states under full load.
+       Every window is held to the throughput limits
    * - ``+test=latency``
      - uncontended hits at a tile corner (four lines) and in a tile's middle,
-       on every port, offered in both phases of the lookup slot. Worst case as
-       the figure (R8)
+       on every port, offered in both phases of the lookup slot, each held to
+       the limit of 14 cycles. Worst case as the figure (R8)
    * - ``+test=vectors``
      - the 256 vectors of the Python model, with random L1 timing and readies
    * - ``+test=misses``
-     - R4: a line of a full set arrives with 16 to 38 idle cycles between its
+     - the residency case, with a reset in its middle. R4: a line of a full set arrives with 16 to 38 idle cycles between its
        beats while both resident lines of the set are hit. Then random misses
        with latencies up to 60 cycles, gaps between and inside lines, request
        back-pressure, bank conflicts and split quads
@@ -212,7 +265,8 @@ run it outside the sign-off.
    * - ``+test=pending``
      - R2: 3 to 9 misses on one line of set S fill the pending buffer, and a
        lookup with far-apart pixels hits both ways of S and misses two more
-       lines of S, fills in order. R3: the quad right behind a miss needs the
+       lines of S, fills in order. Six cases of hits while two quads hold 8
+       lines at the L1, held to 16 cycles. R3: the quad right behind a miss needs the
        same line while a return stall holds, over 24 latencies and stall
        lengths. R5: bursts of 5 to 10 misses on one line, over 24 latencies.
        Case 1: the same bursts with a port held not ready, so complete entries
@@ -286,6 +340,8 @@ Not covered
   workload figures show the effect of sharing on throughput.
 - A repeated line request after its response may have left the fill buffer,
   outside the directed cases.
+- The order in which the arbiter takes a lone head and equal pairs, except
+  through the throughput limits of the workload windows.
 - Exact cycles of the internal schedule. Directed cases sweep latencies,
   offsets and stall lengths instead of aiming at one cycle, and rely on the
   sweep to meet the condition for every ``PendDepth``.

@@ -95,6 +95,12 @@ module gelada_tmu_tb;
     .pt_out          (pt_out)
   );
 
+  // LIMITS OF THE SPECIFICATION
+  localparam int  HitLatencyLimit = 14;
+  localparam int  WaitingHitLatencyLimit = 16;    // hit behind quads that hold the miss table
+  localparam real AcceptIntervalLimit = 1.0;
+  localparam real LookupIntervalLimit = 2.0;
+
   // RUN SETTINGS
   string     test_name;
   bit [63:0] seed;
@@ -640,6 +646,22 @@ module gelada_tmu_tb;
     end
   endtask
 
+  // A quad whose lines are all resident, offered on an idle port while other
+  // quads wait on fills, must be answered within the given limit.
+  task automatic expect_hit(int port, packet_t q, int limit, string what);
+    longint results_before;
+    results_before = board.results;
+    send(port, q);
+    for (int t = 0; t < 4 * limit && board.results == results_before; t++) begin
+      @(posedge clk);
+    end
+    if (board.results == results_before) begin
+      fail($sformatf("%s: hit on port %0d not answered within %0d cycles", what, port, 4 * limit));
+    end else if (board.last_latency > limit) begin
+      fail($sformatf("%s: hit on port %0d took %0d cycles, limit %0d", what, port, board.last_latency, limit));
+    end
+  endtask
+
   // TEXTURE HELPERS
   int region_next;
 
@@ -740,6 +762,10 @@ module gelada_tmu_tb;
           end else begin
             $display("BENCH latency port %0d %s, offered %0d cycles after idle: %0d cycles", p, where, shift,
                      board.last_latency);
+            if (board.last_latency > HitLatencyLimit) begin
+              fail($sformatf("uncontended hit on port %0d (%s) took %0d cycles, limit %0d", p, where,
+                             board.last_latency, HitLatencyLimit));
+            end
             measured++;
             if (board.last_latency > worst) begin
               worst = board.last_latency;
@@ -837,7 +863,44 @@ module gelada_tmu_tb;
       $display("FIGURE workload_window_start_ns %0.1f", start_ns);
       $display("FIGURE workload_window_end_ns %0.1f", end_ns);
     end
+    check_intervals("workload window", quads_slope, lookups_slope);
+
+    // The arbiter can settle into different states under full load, so the
+    // load is restarted from idle a few times, each with a window of its own.
+    for (int i = 0; i < 6; i++) begin
+      cycles(1 + i);
+      board.logging = 1;
+      workload_on = 1;
+      window_start = cycle + 200;
+      window_end = cycle + 1200;
+      while (cycle < window_end) begin
+        @(posedge clk);
+      end
+      workload_on = 0;
+      board.logging = 0;
+      wait_idle();
+      quads_slope = acceptance_slope(window_start, window_end, 0, quads);
+      lookups_slope = acceptance_slope(window_start, window_end, 1, lookups);
+      $display("BENCH workload restart %0d: %0.3f cycles per quad, %0.3f per new quad", i, quads_slope,
+               lookups_slope);
+      if (quads < 500 || lookups < 250) begin
+        fail("workload restart window too short");
+      end
+      check_intervals($sformatf("workload restart %0d", i), quads_slope, lookups_slope);
+    end
   endtask
+
+  // The slopes are exact for a steady load, so 1% is left only for the
+  // quads that straddle the ends of a window.
+  function automatic void check_intervals(string what, real quads_slope, real lookups_slope);
+    if (quads_slope > 1.01 * AcceptIntervalLimit) begin
+      fail($sformatf("%s: %0.3f cycles per accepted quad, limit %0.1f", what, quads_slope,
+                     AcceptIntervalLimit));
+    end
+    if (lookups_slope > 1.01 * LookupIntervalLimit) begin
+      fail($sformatf("%s: %0.3f cycles per new quad, limit %0.1f", what, lookups_slope, LookupIntervalLimit));
+    end
+  endfunction
 
   // VECTORS
   task automatic test_vectors();
@@ -876,9 +939,211 @@ module gelada_tmu_tb;
     wait_idle();
   endtask
 
+  // CACHE RESIDENCY
+  // The bench keeps its own copy of the tags for directed cases that send one
+  // quad at a time, starting from an empty cache. With nothing else in
+  // flight every captured line is installed, into an invalid way if the set
+  // has one and otherwise over the least recently used way.
+  bit        cache_valid [64][2];
+  bit [33:0] cache_line [64][2];
+  bit        cache_recent [64];    // most recently used way
+  int        residency_steps;
+  int        residency_skipped;
+
+  function automatic void cache_clear();
+    for (int s = 0; s < 64; s++) begin
+      cache_valid[s][0] = 0;
+      cache_valid[s][1] = 0;
+      cache_recent[s] = 0;
+    end
+  endfunction
+
+  function automatic int cache_way(bit [33:0] line);
+    bit [5:0] s;
+    s = set_of(line);
+    for (int w = 0; w < 2; w++) begin
+      if (cache_valid[s][w] && cache_line[s][w] == line) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void cache_use(bit [33:0] line);
+    bit [5:0] s;
+    int w;
+    s = set_of(line);
+    w = cache_way(line);
+    if (w < 0) begin
+      if (!cache_valid[s][0]) begin
+        w = 0;
+      end else if (!cache_valid[s][1]) begin
+        w = 1;
+      end else begin
+        w = cache_recent[s] ? 0 : 1;
+      end
+      cache_valid[s][w] = 1;
+      cache_line[s][w] = line;
+    end
+    cache_recent[s] = w[0];
+  endfunction
+
+  // Lines of every texel of the footprint, each once
+  function automatic void quad_lines(desc_t d, packet_t q, ref bit [33:0] lines [$]);
+    lines.delete();
+    for (int p = 0; p < 4; p++) begin
+      int x0;
+      int y0;
+      x0 = texel_of(q.u[24*p +: 24]);
+      y0 = texel_of(q.v[24*p +: 24]);
+      for (int t = 0; t < 4; t++) begin
+        bit [33:0] line;
+        bit known;
+        line = texel_line(d, map_coord(x0 + t % 2, d.log2_width, d.clamp_u),
+                          map_coord(y0 + t / 2, d.log2_height, d.clamp_v));
+        known = 0;
+        foreach (lines[i]) begin
+          if (lines[i] == line) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          lines.push_back(line);
+        end
+      end
+    end
+  endfunction
+
+  // One quad on an idle block. Exactly the lines that the bench copy lacks
+  // are requested, each once. A quad with two lines in one set is skipped,
+  // because the order of their updates is not fixed.
+  task automatic residency_step(int port, packet_t q, string what);
+    bit [33:0] lines [$];
+    bit [33:0] missing [$];
+    quad_lines(shadow[q.desc], q, lines);
+    foreach (lines[i]) begin
+      for (int j = i + 1; j < lines.size(); j++) begin
+        if (set_of(lines[i]) == set_of(lines[j])) begin
+          residency_skipped++;
+          return;
+        end
+      end
+    end
+    foreach (lines[i]) begin
+      if (cache_way(lines[i]) < 0) begin
+        missing.push_back(lines[i]);
+      end
+    end
+    l1.taken_lines.delete();
+    l1.logging = 1;
+    send(port, q);
+    wait_idle(4);
+    l1.logging = 0;
+    foreach (lines[i]) begin
+      int seen;
+      int expected;
+      seen = 0;
+      foreach (l1.taken_lines[j]) begin
+        if (l1.taken_lines[j] == lines[i]) begin
+          seen++;
+        end
+      end
+      expected = cache_way(lines[i]) < 0 ? 1 : 0;
+      if (seen != expected) begin
+        fail($sformatf("%s: line %h of set %0d requested %0d times, expected %0d", what, lines[i],
+                       set_of(lines[i]), seen, expected));
+      end
+    end
+    if (l1.taken_lines.size() != missing.size()) begin
+      fail($sformatf("%s: %0d lines requested for a quad that misses %0d", what, l1.taken_lines.size(),
+                     missing.size()));
+    end
+    if (missing.size() == 0 && board.last_latency > HitLatencyLimit) begin
+      fail($sformatf("%s: uncontended hit took %0d cycles, limit %0d", what, board.last_latency,
+                     HitLatencyLimit));
+    end
+    foreach (lines[i]) begin
+      cache_use(lines[i]);
+    end
+    residency_steps++;
+  endtask
+
+  // Four textures of 8 x 8 tiles whose lines differ only in line address
+  // bits 28 to 30. Tile (tx, ty) of each is in set 8 ty + tx, so the four
+  // compete for the two ways of every set.
+  task automatic residency_textures(bit [33:0] base);
+    for (int d = 0; d < 4; d++) begin
+      bit [33:0] high;
+      high = d == 0 ? 34'd0 : 34'(1) << (27 + d);
+      send(0, write_packet(4 + d, make_desc(base ^ high, 5, 5, 0, 0)));
+    end
+    wait_idle(4);
+  endtask
+
+  // Sixteen quads at tile corners read all 64 lines of a texture, each once.
+  // The offset moves every line into another slot of its lookup, so that
+  // both tag copies are read.
+  task automatic residency_sweep(int texture, int offset, string what);
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        int x;
+        int y;
+        x = 8 * a + 3 + 4 * (offset % 2);
+        y = 8 * b + 3 + 4 * (offset / 2);
+        residency_step((a + b) % 4, quad_at(4 + texture, x, y, a + 4 * b + 16 * offset), what);
+      end
+    end
+  endtask
+
+  task automatic residency_random(int steps, int salt);
+    for (int i = 0; i < steps; i++) begin
+      int texture;
+      int x;
+      int y;
+      texture = int'(rng.below(4));
+      x = 4 * int'(rng.below(8)) + (rng.chance(50) ? 3 : 1);
+      y = 4 * int'(rng.below(8)) + (rng.chance(50) ? 3 : 1);
+      residency_step(int'(rng.below(4)), quad_at(4 + texture, x, y, salt + i), "residency");
+    end
+  endtask
+
+  // Starts right after a reset, with the cache empty.
+  task automatic test_residency();
+    bit [33:0] base;
+    base = (fresh_base() & ~(34'h7 << 28)) | (34'(1) << 33);
+    residency_steps = 0;
+    residency_skipped = 0;
+    cache_clear();
+    residency_textures(base);
+
+    // both ways of every set filled, then read through every slot
+    residency_sweep(0, 0, "first line of every set");
+    residency_sweep(1, 0, "second line of every set");
+    residency_sweep(0, 1, "resident line, next column");
+    residency_sweep(1, 2, "resident line, next row");
+    residency_sweep(0, 3, "resident line, next column and row");
+    residency_sweep(1, 3, "resident line, next column and row");
+
+    // The reset empties the cache, so every line is requested again, the
+    // way 0 line of each set before the way 1 line.
+    apply_reset(4);
+    cache_clear();
+    residency_textures(base);
+    residency_sweep(0, 0, "first read after the reset");
+    residency_sweep(1, 0, "second read after the reset");
+
+    // eviction of the least recently used line
+    residency_random(80, 100);
+    $display("BENCH residency: %0d quads checked, %0d skipped", residency_steps, residency_skipped);
+    if (residency_steps < 150) begin
+      fail("residency case too short");
+    end
+  endtask
+
   // MISSES AND FILLS
   task automatic test_misses();
     start_run();
+    test_residency();
 
     // R4: hits on the victim candidates between the two beats of a fill
     for (int i = 0; i < 12; i++) begin
@@ -1096,6 +1361,38 @@ module gelada_tmu_tb;
       wait_idle(4);
       expect_requests(line_a, 1, "R3 quad behind a miss on the same line");
     end
+
+    // Hits while two quads wait on eight held lines. The miss table is then
+    // full, but the stall for it is raised only for a lookup that may miss,
+    // and only until its compares are done.
+    for (int i = 0; i < 6; i++) begin
+      longint requested;
+      send(0, write_packet(3, make_desc(fresh_base(), 8, 8, 0, 0)));
+      wait_idle(4);
+      send(0, quad_at(3, 7, 7, i));
+      wait_idle(4);
+      send(0, quad_at(3, 21, 21, i));
+      wait_idle(4);
+      l1_timing(2, 6, 0, 0, 0, 100);
+      l1.line_allowance = l1.lines_started;
+      requested = l1.lines_requested;
+      send(1, quad_at(3, 35, 35, 10 + i));
+      send(2, quad_at(3, 51, 15, 20 + i));
+      for (int t = 0; t < 200 && l1.lines_requested < requested + 8; t++) begin
+        @(posedge clk);
+      end
+      if (l1.lines_requested != requested + 8) begin
+        fail($sformatf("full miss table: %0d of the 8 held lines requested", l1.lines_requested - requested));
+      end
+      cycles(1 + 3 * i);
+      expect_hit(3, quad_at(3, 7, 7, 30 + i), WaitingHitLatencyLimit, "four-line hit with a full miss table");
+      cycles(i);
+      expect_hit(i % 4, quad_at(3, 21, 21, 40 + i), WaitingHitLatencyLimit, "one-line hit with a full miss table");
+      expect_hit((i + 1) % 4, quad_at(3, 6, 6, 50 + i), WaitingHitLatencyLimit, "one-line hit with a full miss table");
+      l1.line_allowance = -1;
+      wait_idle(4);
+    end
+    l1_timing(2, 6, 0, 1, 1, 100);
 
     // R5: a burst of misses on one line fills the pending buffer
     for (int i = 0; i < 24; i++) begin

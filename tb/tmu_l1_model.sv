@@ -46,6 +46,10 @@ package tmu_l1_pkg;
     bit [33:0] watch_line[$];
     int watch_count[$];
 
+    // every line taken while a directed test logs them
+    bit        logging;
+    bit [33:0] taken_lines[$];
+
     // DRIVEN VALUES OF THIS CYCLE
     bit req_ready;
     bit rsp_valid;
@@ -62,6 +66,7 @@ package tmu_l1_pkg;
       line_gap_min = 0;
       line_gap_max = 0;
       line_allowance = -1;
+      logging = 0;
       clear();
     endfunction
 
@@ -217,6 +222,9 @@ package tmu_l1_pkg;
           void'(history.pop_front());
         end
         lines_requested++;
+        if (logging) begin
+          taken_lines.push_back(line);
+        end
         for (int i = 0; i < watch_line.size(); i++) begin
           if (watch_line[i] == line) begin
             watch_count[i]++;
