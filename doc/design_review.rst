@@ -7,7 +7,7 @@ the first review and S1 to S4 from the second. Rows T1 to T4 were found while
 the specification was written, by the same method. Each fix is stated in the
 specification. Severity is high where the block hangs or returns wrong data,
 and medium where a budget, the floorplan or a stated figure fails. Every cover
-is planned until its run exists, and the run table records it then.
+is marked planned until its run exists.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ is planned until its run exists, and the run table records it then.
      - Port registers sit outside the stall, ``retN_valid`` is high only in
        the delivery cycle, and the return cause is computed a cycle ahead from
        ``retN_ready``.
-     - +test=backpressure, +test=merges (planned)
+     - +test=merges
    * - R2
      - Every pending entry waits on line C of set S. Lookup L hits both ways
        of S, misses line D and stalls on the full buffer. C may not replace a
@@ -35,7 +35,7 @@ is planned until its run exists, and the run table records it then.
      - Capture is separate from install and never waits. An install that finds
        both ways protected during the stall drops the line after capture. A
        lookup requests lines only once it holds an entry.
-     - protocol models, +test=pending (planned)
+     - protocol models, +test=pending
    * - R3
      - Lookup T reads set S, and during the following stall line A is
        installed into way 1 over line V. T then hits V and reads A's words, or
@@ -43,7 +43,7 @@ is planned until its run exists, and the run table records it then.
      - high
      - Each install's set, way, tag and valid bit are forwarded to every tag
        read taken before the write and not yet compared.
-     - protocol models, +test=misses (planned)
+     - protocol models, +test=misses
    * - R4
      - Beat 0 of line A is written into way 1 while V's tag is still valid,
        and the L1 pauses before beat 1. A hit on V reads A's words for rows 0
@@ -53,7 +53,6 @@ is planned until its run exists, and the run table records it then.
        consecutive bank cycles, and the first cycle clears the victim's valid
        bit.
      - +test=misses, with random gaps between beats and hits on the victim
-       (planned)
    * - R5
      - With the buffer full, lookup M waits in TCMP for line A. A arrives and
        completes entry P. M takes P's entry, and M's capture of A overwrites
@@ -61,7 +60,7 @@ is planned until its run exists, and the run table records it then.
      - high
      - A complete entry moves into a launch register in the cycle of the swap,
        so a new lookup always writes into an empty entry.
-     - protocol models, +test=pending (planned)
+     - protocol models, +test=pending
    * - R6
      - The L1 holds credits and owes responses when ``rst_n`` falls. Beats are
        lost during reset, credit pulses after it give the L1 more credits than
@@ -70,7 +69,7 @@ is planned until its run exists, and the run table records it then.
      - The fill link is reset with the block. The L1 returns to 4 credits and
        drops its responses while ``rst_n`` is low, the block ignores
        ``fill_rsp_valid`` then, and pulses no credit after reset.
-     - +test=reset (planned)
+     - +test=reset
    * - R7
      - Cores 0 and 1 share a result. Core 0 is ready at even edges and core 1
        at odd edges, so they are never ready together, and the return stall
@@ -78,8 +77,7 @@ is planned until its run exists, and the run table records it then.
      - high
      - Once ``retN_ready`` is high, it stays high until a result is delivered
        on port N.
-     - assertion on the core models, +test=backpressure, +test=random
-       (planned)
+     - assertion on the core models, +test=merges, +test=random
    * - R8
      - The second pass leaves FV a cycle after the first, and a first pass at a
        tile corner needs all four tags, so a hit takes 13 or 14 cycles, not 12.
@@ -88,7 +86,7 @@ is planned until its run exists, and the run table records it then.
      - A fixed schedule of 13 cycles with both passes after the second compare,
        SRAM addresses from the AG2 and TCMP registers, and no register added
        later.
-     - +test=latency, at a tile corner and in a tile's middle (planned)
+     - +test=latency, at a tile corner and in a tile's middle
    * - R9
      - With the tags in the upper half of the central column, the crossbar and
        filter get 21 x 95 um for 784 flops and 4,352 product bits, 71% dense
@@ -97,7 +95,7 @@ is planned until its run exists, and the run table records it then.
      - The tag macros form one row at the top of the column with the compare
        above it, and the lerps use the factored form (see T1 for the column's
        width).
-     - floorplan target check in CI, first placed run (planned)
+     - floorplan target check in CI, first placed run (runs/place_first.rst)
    * - R10
      - Over the macros only M6 runs east to west. About 421 usable tracks over
        a bank must carry the 288-bit pass-through, the crossbar feed and the
@@ -116,7 +114,7 @@ is planned until its run exists, and the run table records it then.
      - Two launch registers, one per slot parity, each travelling with its
        slot, so a waiting lookup can always move a complete entry into its own
        slot's register.
-     - protocol models, +test=pending (planned)
+     - protocol models, +test=pending
    * - S2
      - A lookup stalled in TCMP without an entry keeps a stale miss after its
        line is installed, because forwarding reached only reads not yet
@@ -126,7 +124,7 @@ is planned until its run exists, and the run table records it then.
      - Installs are also forwarded to the finished compare of a lookup that
        waits without an entry, and it searches the miss table and fill buffer
        again when it takes its entry.
-     - protocol models, +test=misses (planned)
+     - protocol models, +test=misses
    * - S3
      - A write to descriptor 2 arrives on port 0 in cycle 0 and a quad using it
        on port 1 in cycle 1, while ARB is stalled and port 1 is next in
@@ -135,7 +133,7 @@ is planned until its run exists, and the run table records it then.
      - Ingress entries carry descriptor-write sequence numbers, and ARB takes
        a head only in sequence order. Packets of one cycle are ordered by port
        number.
-     - +test=descriptors (planned)
+     - +test=descriptors
    * - S4
      - Lookups are accepted in cycles 0, 4 and 6, and an install starts in a
        free bank cycle. Its second cycle writes the tag SRAMs in a cycle in
@@ -143,7 +141,7 @@ is planned until its run exists, and the run table records it then.
      - high
      - An install uses free bank cycles only if the tag SRAMs are also free in
        its second cycle, and otherwise takes both cycles by the stall.
-     - protocol models, +test=misses (planned)
+     - protocol models, +test=misses
    * - T1
      - The four tag macros are 14.63 um wide each, a 68.5 um row with its two
        pin channels, more than twice the 32 um column. A 95 um column with the
@@ -153,18 +151,20 @@ is planned until its run exists, and the run table records it then.
      - The bank pairs move out to 10 um from the west and east edges, where
        the pass-through stages sit. The column widens to 75 um and holds the
        tag row at its top, with 75 x 34 um for the crossbar and filter below.
-     - floorplan target check in CI, first placed run (planned)
+     - floorplan target check in CI, first placed run (runs/place_first.rst)
    * - T2
      - Lookup L hits lines 0 and 1 in cycle 6 and misses line 2 in cycle 7,
        with no pending entry free or complete. The stall can freeze only the
        edge that ends cycle 8, so L has left TCMP without an entry and its
        words are lost. A full miss table is found equally late.
      - high
-     - The pending cause is raised in the first compare cycle when no entry is
-       free or complete and line 0 or 1 missed or line 2 or 3 is used. A hit
-       then loses one cycle. A full miss table no longer stalls, because lines
-       without a row wait in their entry as unrequested.
-     - protocol models, +test=pending (planned)
+     - The cause is predicted in the first compare cycle from registered
+       compare results: no free or complete entry, or too few free miss-table
+       rows, while some used line is not a known hit. The lookup waits in its
+       second compare cycle, and a hit then loses one or two cycles. The miss
+       table is covered by the same early cause.
+     - protocol models; +test=pending (hits with a full miss table, bounded at
+       16 cycles)
    * - T3
      - Lookup A has a bank conflict at bank 2 in pass 0, and in the same cycle
        line C can be installed only by the stall. Both need the stalled bank
@@ -174,7 +174,7 @@ is planned until its run exists, and the run table records it then.
      - The bank sequencer serves the conflict read first, an install starts
        only after the lookup in BANK has done all its reads, and a way counts
        as hit until the lookup's last bank read.
-     - protocol models, +test=conflicts_split with misses (planned)
+     - protocol models, +test=addressing and +test=misses
    * - T4
      - ``phase_q`` toggles in every unstalled cycle and ARB issues only with
        ``phase_q`` = 1. A quad accepted at an idle block in a cycle with
@@ -183,4 +183,4 @@ is planned until its run exists, and the run table records it then.
      - medium
      - ``phase_q`` is held at 1 while ARB to FH hold no lookup or launch and no
        complete entry waits.
-     - +test=latency, with quads offered in both phases (planned)
+     - +test=latency, with quads offered in both phases
