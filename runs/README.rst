@@ -56,5 +56,21 @@ at FF. Area is standard-cell area without the macros.
      - 0.099
      - not routed
      - 13,353
+   * - `place_second.rst <place_second.rst>`_, 6de3801, before repair
+     - placement
+     - -36.8
+     - -1,555.0
+     -
+     -
+     - not routed
+     -
+   * - `place_second.rst <place_second.rst>`_, 6de3801, after repair
+     - placement
+     - +26.2
+     - 0
+     - +13.8
+     -
+     - not routed
+     -
 
 Overflow is the global placer's final density overflow.
