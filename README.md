@@ -18,16 +18,16 @@ judged a routed layout yet.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| hit latency | at most 14 cycles | 13 cycles | sign-off bench run, 12380de |
-| quads accepted, half repeats, all ports busy | at most 1.0 cycles per quad | 1.000 | sign-off bench run, 12380de |
-| lookups on hits without bank conflicts | at most 2.0 cycles per lookup | 2.000 | sign-off bench run, 12380de |
-| cells | about 50,000 planned | 68,858 at PendDepth 4 | runs/synth_first.rst, cf43174 |
-| setup at SS, 1.000 ns, OCV 5%, placed, ideal clock | no worse than -50 ps at placement | -103.9 ps before and +18.8 ps after placement repair | runs/place_first.rst, cf43174 (PendDepth 6) |
-| hold at FF, placed, ideal clock | 0 ps | +12.6 ps | runs/place_first.rst, cf43174 |
-| starting utilization | 53% | 53.41% | runs/place_first.rst, cf43174 |
-| outline | 1.5:1 east-west | 216.432 x 144.180 um | runs/place_first.rst, cf43174 |
-| SLVT share | at most 28% of cells | 0% | runs/place_first.rst, cf43174 |
-| scan | 8 balanced chains | 8 chains of 2,487 and 2,488 flops | runs/place_first.rst, cf43174 |
+| hit latency | at most 14 cycles | 13 cycles | sign-off function checks in CI, 6de3801 |
+| quads accepted, half repeats, all ports busy | at most 1.0 cycles per quad | 1.000 | sign-off function checks in CI, 6de3801 |
+| lookups on hits without bank conflicts | at most 2.0 cycles per lookup | 2.000 | sign-off function checks in CI, 6de3801 |
+| cells | about 50,000 planned | 69,956 at PendDepth 4 (nearest of 4 to 8) | runs/place_second.rst, 6de3801 |
+| setup at SS, 1.000 ns, OCV 5%, placed, ideal clock | no worse than -50 ps at placement | -36.8 ps before and +26.2 ps after the placement repair | runs/place_second.rst, 6de3801 |
+| hold at FF, placed, ideal clock | 0 ps | +13.8 ps | runs/place_second.rst, 6de3801 |
+| starting utilization | 53% | 53.26% | runs/place_second.rst, 6de3801 |
+| outline | 1.5:1 east-west | 210.384 x 140.400 um | runs/place_second.rst, 6de3801 |
+| SLVT share | at most 28% of cells | 0% after synthesis | runs/place_second.rst, 6de3801 |
+| scan | 8 balanced chains | 8 chains of 2,192 and 2,193 flops | runs/place_second.rst, 6de3801 |
 | setup and hold after the clock tree and routing, both modes | 0 ps | open | |
 | static IR drop | 2% per rail | open | |
 | DRC, LVS, antennas | clean | open | |
@@ -37,12 +37,13 @@ judged a routed layout yet.
 Closed:
 - specification, interface, integration notes and the review record (doc/);
 - Murphi models of the fill link and the miss pipeline (`make model`, outside CI);
-- full RTL at PendDepth 4 and a self-checking testbench whose twelve runs pass;
+- full RTL at PendDepth 4 and a self-checking testbench whose runs pass;
+  sign-off's mutant check catches 29 of 30 mutants over all modules and 15 of
+  20 in control logic, and coverage is 100% of lines and 99.76% of branches;
 - synthesis, floorplan, scan and placement at full size, with equivalence of
   the placed netlist to the RTL.
 
 Open (also in signoff/pending where sign-off judges the item):
-- mutants: the benches caught 23 of 30 mutants over all modules (85% needed);
 - clock tree, routing, GDS and a whole sign-off run in both modes;
 - RTL freeze is not declared.
 
