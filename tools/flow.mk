@@ -101,3 +101,60 @@ $(BUILD)/images/layout.png: $(ORFS_RESULTS)/3_place.def flow/images.tcl
 	IMAGE_DEF=$< IMAGE_DIR=$(BUILD)/images QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/images.tcl > $(BUILD)/images/images.log 2>&1
 	test -s $(BUILD)/images/layout.png && test -s $(BUILD)/images/density.png
 	python3 scripts/png_palette.py --colours 8 $(BUILD)/images/layout.png $(BUILD)/images/layout_small.png
+
+# CLOCK TREE AND ROUTING
+# The tree builder spends skew on timing unless -max_skew bounds it, and
+# aims at -max_slew on register clock pins. The tree is held to 40 ps of skew
+# and 45 ps of slew at SS, below the 60 ps clock-pin limit, which applies at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/parasitics.tcl
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/4_*.log
+	cat $(ORFS_REPORTS)/4_repaired_timing.rpt | head -4
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl
+	$(ORFS) do-5_1_grt
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/5_1_*.log
+	@# The router ends with overflow only as a warning. The flow stops on any
+	@# edge over its adjusted capacity in the report of the last route.
+	@! grep -s -H -A3 "violation type" $(ORFS_REPORTS)/congestion_final.rpt
+	test $(ORFS_REPORTS)/5_final_route.rpt -nt $(ORFS_RESULTS)/4_cts.odb && cat $(ORFS_REPORTS)/5_final_route.rpt
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/5_2_*.log
+	test ! -s $(ORFS_REPORTS)/5_route_drc.rpt || (echo "detailed routing left violations"; exit 1)
+
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/final_post.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/6_report.log
+	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds
+	grep -q "No orphan cells" $(ORFS_LOGS)/6_1_merge.log
+
+# CLOCK REPORT
+# One session a corner, on the routed database and the final extraction.
+CLOCK_CORNERS = SS TT FF
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(ORFS_REPORTS)/clock_$(corner).tsv)
+
+$(ORFS_REPORTS)/clock_%.tsv: $(ORFS_RESULTS)/6_final.def flow/clock_report.tcl
+	CLOCK_ODB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	  CLOCK_CORNER=$* CLOCK_SDC=constraints/flow.sdc CLOCK_TABLE=$@.tmp \
+	  CLOCK_LIBS="$$($(ORFS) print-$*_LIB_FILES | sed 's/^[^:]*: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYPNR) -exit flow/clock_report.tcl > $(ORFS_LOGS)/clock_$*.log 2>&1 || (tail -20 $(ORFS_LOGS)/clock_$*.log; exit 1)
+	mv $@.tmp $@
+
+# ECO
+# flow/eco.tcl repairs the routed database in place; the final report and
+# the GDS are then made again from its result.
+ECO_SETUP_MARGIN ?= 5
+
+eco-run: $(ORFS_RESULTS)/6_final.def flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	test ! -s $(ORFS_REPORTS)/6_eco_drc.rpt || (echo "the ECO route left violations"; exit 1)
+	$(ORFS) do-6_report do-gds
+	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
