@@ -5,10 +5,11 @@ PEND_DEPTH ?=
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 SDC_FILES = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/pdn.tcl flow/scan_swap.tcl flow/check_floorplan.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/placed_report.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/placed_report.tcl
 PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 
 .PHONY: synth floorplan place images eqcheck early fpcheck fpcheck-bad
+.PHONY: route gds eco clock-report clock-report-bad signoff signoff-quick eco-run
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
@@ -68,6 +69,45 @@ fpcheck-bad: $(PLACED_DEF) scripts/check_floorplan.py tests/cases/pin_on_wrong_e
 	  --placed $(BUILD)/tests/missing.def > $(BUILD)/tests/missing.log 2>&1; \
 	  test $$? -eq 2 && grep "no such file" $(BUILD)/tests/missing.log
 
+# ROUTING
+route: $(ORFS_RESULTS)/6_final.gds
+	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
+
+gds: $(ORFS_RESULTS)/6_final.gds
+
+# Timing repair on the routed database, for the last few violations
+eco: eco-run
+
+# CLOCK REPORT
+clock-report: $(CLOCK_TABLES) scripts/clock_report.py
+	python3 scripts/clock_report.py $(CLOCK_TABLES) > $(ORFS_REPORTS)/clock_report.txt \
+	  || (cat $(ORFS_REPORTS)/clock_report.txt; exit 1)
+	cat $(ORFS_REPORTS)/clock_report.txt
+
+# The report must fail on a clock pin over the slew limit, on a cut table and
+# on a missing one.
+clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
+	mkdir -p $(BUILD)/tests
+	awk -F '\t' -v OFS='\t' '$$3 == "register" && !done { $$7 = "75.00"; done = 1 } { print }' $< > $(BUILD)/tests/slow_clock_pin.tsv
+	python3 scripts/clock_report.py $(BUILD)/tests/slow_clock_pin.tsv > $(BUILD)/tests/slow_clock_pin.log 2>&1; \
+	  test $$? -eq 1 && grep "SLEW .* 75.0 ps > 60.0 ps" $(BUILD)/tests/slow_clock_pin.log
+	head -1000 $< > $(BUILD)/tests/cut_clock_table.tsv
+	python3 scripts/clock_report.py $(BUILD)/tests/cut_clock_table.tsv > $(BUILD)/tests/cut_clock_table.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check .*cut short" $(BUILD)/tests/cut_clock_table.log
+	python3 scripts/clock_report.py $(BUILD)/tests/missing.tsv > $(BUILD)/tests/missing_clock_table.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check .*no such file" $(BUILD)/tests/missing_clock_table.log
+
+# SIGN-OFF
+# The full run takes up to 40 minutes and 36 GB: run nothing else beside it.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+QUICK_OUT ?= $(BUILD)/signoff/quick
+
+signoff: $(ORFS_RESULTS)/6_final.gds fpcheck clock-report
+	signoff run signoff/gelada_tmu.toml --out $(SIGNOFF_OUT) -j $(THREADS)
+
+signoff-quick: $(ORFS_RESULTS)/6_final.gds
+	signoff run signoff/gelada_tmu.toml --only slack,electrical --out $(QUICK_OUT) -j $(THREADS)
+
 # MODELS AND BENCH
 .PHONY: model model-test bench-signoff ci
 
@@ -87,3 +127,60 @@ bench-signoff:
 # CI: function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
 ci: model-test bench-signoff place fpcheck-bad eqcheck early
+
+# OWN TARGET CHECKS
+# Targets of the specification that sign-off does not measure. Each *-bad
+# target gives its check a broken input and passes only when the check fails.
+.PHONY: vt-share vt-share-bad stall-report stall-report-bad scan-sim scan-sim-bad
+
+include tools/reports.mk
+
+VT_DESIGN ?= $(PLACED_DEF)
+
+vt-share: $(VT_DESIGN) scripts/vt_share.py
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+vt-share-bad: $(VT_DESIGN) scripts/vt_share.py tests/cases/slvt_swap.awk
+	mkdir -p $(BUILD)/tests
+	awk -f tests/cases/slvt_swap.awk $(VT_DESIGN) > $(BUILD)/tests/slvt_swap.def
+	python3 scripts/vt_share.py $(BUILD)/tests/slvt_swap.def > $(BUILD)/tests/slvt_swap.log 2>&1; \
+	  test $$? -eq 1 && grep "FAIL: SLVT" $(BUILD)/tests/slvt_swap.log
+	head -c 100000 $(VT_DESIGN) > $(BUILD)/tests/cut_vt.def
+	python3 scripts/vt_share.py $(BUILD)/tests/cut_vt.def > $(BUILD)/tests/cut_vt.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check" $(BUILD)/tests/cut_vt.log
+	python3 scripts/vt_share.py $(BUILD)/tests/missing.def > $(BUILD)/tests/missing_vt.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_vt.log
+
+stall-report: $(STALL_TABLE) scripts/stall_broadcast.py
+	python3 scripts/stall_broadcast.py $(STALL_TABLE) --tsv $(STALL_DIR)/stall_broadcast.tsv \
+	  --text $(STALL_DIR)/stall_broadcast.txt
+
+# The report must fail on a stall clone left out, on a cut table and on a
+# missing one.
+stall-report-bad: $(STALL_TABLE) scripts/stall_broadcast.py tests/cases/stall_clone_missing.awk
+	mkdir -p $(BUILD)/tests
+	awk -f tests/cases/stall_clone_missing.awk $(STALL_TABLE) > $(BUILD)/tests/stall_clone_missing.tsv
+	python3 scripts/stall_broadcast.py $(BUILD)/tests/stall_clone_missing.tsv --tsv $(BUILD)/tests/bad.tsv \
+	  --text $(BUILD)/tests/bad.txt > $(BUILD)/tests/stall_clone_missing.log 2>&1; \
+	  test $$? -eq 2 && grep "net of u_stall.stall_q\[3\] not found" $(BUILD)/tests/stall_clone_missing.log
+	head -50 $(STALL_TABLE) > $(BUILD)/tests/cut_stall_table.tsv
+	python3 scripts/stall_broadcast.py $(BUILD)/tests/cut_stall_table.tsv --tsv $(BUILD)/tests/bad.tsv \
+	  --text $(BUILD)/tests/bad.txt > $(BUILD)/tests/cut_stall_table.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*cut short" $(BUILD)/tests/cut_stall_table.log
+	python3 scripts/stall_broadcast.py $(BUILD)/tests/missing.tsv --tsv $(BUILD)/tests/bad.tsv \
+	  --text $(BUILD)/tests/bad.txt > $(BUILD)/tests/missing_stall_table.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_stall_table.log
+
+scan-sim: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/scan_shift_tb.sv
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_DIR)/good --threads $(OWN_THREADS)
+
+# One scan input tied low in the middle of a chain must fail the simulation.
+scan-sim-bad: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/scan_shift_tb.sv tests/cases/cut_scan_chain.awk
+	mkdir -p $(SCAN_DIR)/cut
+	awk -f tests/cases/cut_scan_chain.awk $(SCAN_NETLIST) > $(SCAN_DIR)/cut/netlist.v
+	python3 scripts/scan_shift.py $(SCAN_DIR)/cut/netlist.v --out $(SCAN_DIR)/cut \
+	  --threads $(OWN_THREADS) > $(SCAN_DIR)/cut/scan_shift.log 2>&1; \
+	  test $$? -eq 1 && grep "FAIL: chain .* ends after" $(SCAN_DIR)/cut/scan_shift.log \
+	  && grep "SCAN SHIFT FAIL" $(SCAN_DIR)/cut/scan_shift.log
+	python3 scripts/scan_shift.py $(SCAN_DIR)/missing.v --out $(SCAN_DIR)/missing > $(SCAN_DIR)/missing.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*no such file" $(SCAN_DIR)/missing.log

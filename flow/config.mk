@@ -21,6 +21,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = SS FF
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+# The typical corner serves the clock report alone.
+export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform sets this list after the design's settings, so it is forced
 # here. Scan flops and clock gates stay out of repair, and DFFHQx4, latches
@@ -40,11 +42,32 @@ export POST_PDN_TCL = flow/check_floorplan.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/place_post.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = flow/placed_report.tcl
 
+# PARASITICS
+# The platform's wire values, with clock wires on M5 and the upper layers
+# given a resistance for the drop analysis.
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# CLOCK TREE
+# Timing repair waits for flow/cts_post.tcl, which first hangs the SRAMs on
+# the tree and reads the constraints again for the port budgets.
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = flow/final_post.tcl

@@ -26,6 +26,13 @@ proc draw_images {} {
   gui::set_display_controls "Layers/M2" visible false
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
+  # A routed layout shows its signal wires over the macros, without the cells.
+  if {[info exists ::env(IMAGE_ROUTED)]} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   # Standard cells are drawn only where a pixel is smaller than about 0.2 um.
   save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_DIR)/layout.png
 

@@ -72,5 +72,22 @@ at FF. Area is standard-cell area without the macros.
      -
      - not routed
      -
+   * - `route_first.rst <route_first.rst>`_, first layout, after ECO
+     - routed, extracted
+     - +0.2
+     - 0
+     - +9.6
+     - 0 (global route)
+     - 0
+     - 13,930
+   * - `route_first.rst <route_first.rst>`_, second layout, after ECO
+     - routed, extracted
+     - -29.3
+     - -1,660.4
+     - +2.7
+     - 0 (global route)
+     - 0
+     - 13,816
 
-Overflow is the global placer's final density overflow.
+Overflow is the global placer's final density overflow, or the global
+router's where marked. Routed runs time with propagated clocks.

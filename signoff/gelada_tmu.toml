@@ -27,3 +27,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 8 chains stitched after the floorplan, so the RTL has scan ports with outputs tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["fill_req_addr[0]", "fill_req_addr[1]", "fill_req_addr[2]", "fill_req_addr[3]", "fill_req_addr[4]", "fill_req_addr[5]"]
+reason = "line requests are 64-byte aligned, so the interface specification fixes fill_req_addr[5:0] at 0"

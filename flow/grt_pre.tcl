@@ -1,0 +1,7 @@
+# LAYER ADJUSTMENTS
+# The platform reserves a flat 0.25 of every layer. The upper layers, whose
+# pin access is easy, keep 0.10, which the north band needs where the core
+# buses converge (see flow/place_pre.tcl). Set here, not in FASTROUTE_TCL,
+# because the placer reads that file too.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
