@@ -87,7 +87,9 @@ $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $@
 
-.PHONY: eqcheck-run
+.PHONY: equivalence eqcheck-run
+equivalence: eqcheck-run
+
 eqcheck-run: $(EQ_DIR)/job.yaml
 	cd $(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 
