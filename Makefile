@@ -8,7 +8,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/pdn.tcl flow/scan_swap.tcl flow/check_fl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/placed_report.tcl
 PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 
-.PHONY: synth floorplan place images eqcheck early fpcheck fpcheck-bad
+.PHONY: synth floorplan place images equivalence early fpcheck fpcheck-bad
 .PHONY: route gds eco clock-report clock-report-bad signoff signoff-quick eco-run
 .DELETE_ON_ERROR:
 
@@ -45,8 +45,6 @@ place: $(PLACED_DEF)
 images: $(BUILD)/images/layout.png
 
 # CHECKS
-eqcheck: eqcheck-run
-
 early: $(PLACED_DEF)
 	signoff run signoff/gelada_tmu.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
@@ -126,7 +124,7 @@ bench-signoff:
 
 # CI: function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
-ci: model-test bench-signoff place fpcheck-bad eqcheck early
+ci: model-test bench-signoff place fpcheck-bad equivalence early
 
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad

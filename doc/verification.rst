@@ -43,7 +43,7 @@ samples. The period comes from ``+period_ns``.
      - four-state check of the control outputs after reset
 
 The bench uses its own xorshift generator, seeded from ``+seed``, so a run
-repeats exactly in Verilator and in Poppy, whatever a netlist run does to
+repeats exactly in Verilator and in the four-state simulator, whatever a netlist run does to
 ``$urandom``. Every variable is set at time 0, because a netlist run may fill
 the bench's uninitialised variables at random.
 
@@ -227,8 +227,8 @@ Runs
 
 The bench is built by ``verilator --binary --timing`` and runs from the
 repository root. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and
-``make bench-verilator`` and ``make bench-poppy TEST=name`` (``tools/sim.mk``)
-run it outside the sign-off.
+``make bench-verilator`` and the four-state simulator's target in
+``tools/sim.mk`` run it outside the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ Figures
 X check
 -------
 
-``make xcheck`` runs ``xcheck_tb`` in Poppy, in four states. The block starts
+``make xcheck`` runs ``xcheck_tb`` in the four-state simulator. The block starts
 unknown and is held in reset for its first 7 cycles, then one descriptor write and 27 quads go
 through with a simple in-order L1. From the fourth cycle of reset on, every
 cycle checks that ``reqN_ready``, ``retN_valid``, ``fill_req_valid`` and

@@ -102,7 +102,7 @@ Checks
   fails on ``pt_in[0]`` moved to the north edge, on a cut DEF and on a missing
   one, as it must. The floorplan check inside the flow fails (exit 1) on the
   database before the power grid, whose supply pins are on no net.
-- Equivalence (``make eqcheck``): the placed netlist equals the RTL with ``scan_en`` at 0
+- Equivalence (``make equivalence``): the placed netlist equals the RTL with ``scan_en`` at 0
   and the scan outputs removed.
 - ``signoff run --early`` on the placed DEF: lock, placement (taps), exceptions,
   constrained and sdc pass in both modes.
