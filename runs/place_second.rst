@@ -50,3 +50,13 @@ The worst remaining path is the horizontal filter stage, from the one-hot
 texel selects through the crossbar into the row difference (20 cells). It is
 met after the sizing repair, but the clock tree will take part of the margin.
 Nothing after placement was run in this record.
+
+Later run with the routing blockage
+-----------------------------------
+
+The clean-clone ``make ci`` of commit 5a38196 (11 minutes 21 seconds, all
+checks passing) places with the 50% blockage over the middle of the north
+band that the first routed layout needed (see "First routed layout"). It
+spreads the ingress and arbiter logic, so the worst path before repair is
+-51.0 ps, one picosecond past the -50 ps aim, and +26.4 ps after the
+placement repair, with +13.3 ps of hold at FF.

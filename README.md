@@ -13,8 +13,7 @@ stages. It is one flat hard block on ASAP7, closed at 1.0 GHz.
 ## Targets and results
 
 Each figure names its run; the run records in runs/ give the commit and the
-report lines behind it. The block is not signed off: no sign-off run has
-judged a routed layout yet.
+report lines behind it. The block is not signed off.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -22,15 +21,19 @@ judged a routed layout yet.
 | quads accepted, half repeats, all ports busy | at most 1.0 cycles per quad | 1.000 | sign-off function checks in CI, 6de3801 |
 | lookups on hits without bank conflicts | at most 2.0 cycles per lookup | 2.000 | sign-off function checks in CI, 6de3801 |
 | cells | about 50,000 planned | 69,956 at PendDepth 4 (nearest of 4 to 8) | runs/place_second.rst, 6de3801 |
-| setup at SS, 1.000 ns, OCV 5%, placed, ideal clock | no worse than -50 ps at placement | -36.8 ps before and +26.2 ps after the placement repair | runs/place_second.rst, 6de3801 |
-| hold at FF, placed, ideal clock | 0 ps | +13.8 ps | runs/place_second.rst, 6de3801 |
+| setup at SS, 1.000 ns, OCV 5%, placed, ideal clock | no worse than -50 ps at placement | -51.0 ps before and +26.4 ps after the placement repair (north-band blockage for routing); -36.8 / +26.2 ps without it | runs/place_second.rst, 5a38196 and 6de3801 |
+| hold at FF, placed, ideal clock | 0 ps | +13.3 ps | runs/place_second.rst, 5a38196 |
 | starting utilization | 53% | 53.26% | runs/place_second.rst, 6de3801 |
 | outline | 1.5:1 east-west | 210.384 x 140.400 um | runs/place_second.rst, 6de3801 |
 | SLVT share | at most 28% of cells | 0% after synthesis | runs/place_second.rst, 6de3801 |
 | scan | 8 balanced chains | 8 chains of 2,192 and 2,193 flops | runs/place_second.rst, 6de3801 |
-| setup and hold after the clock tree and routing, both modes | 0 ps | open | |
-| static IR drop | 2% per rail | open | |
-| DRC, LVS, antennas | clean | open | |
+| setup at SS after routing, flow's view | 0 ps | -29.3 ps after the routed ECO (second layout) | runs/route_first.rst, 60ff3c9 |
+| setup, sign-off, func SS, first routed layout | 0 ps | -0.003 ps on one endpoint; shift mode and TT, FF met | runs/route_first.rst, 60ff3c9 |
+| hold, sign-off, all modes and corners, first routed layout | 0 ps | met (+0.9 ps worst) | runs/route_first.rst, 60ff3c9 |
+| clock-pin slew | 60 ps at TT | 48.5 ps at TT (74.3 ps at SS on three pins) | runs/route_first.rst, 60ff3c9 |
+| clock skew, SS / FF | | 44.4 / 21.9 ps | runs/route_first.rst, 60ff3c9 |
+| static IR drop | 2% per rail | 13.9% VDD, 14.2% VSS (flow's own analysis, default activity) | runs/route_first.rst, 60ff3c9 |
+| DRC, LVS | clean | both pass on the first routed layout; ASAP7 has no antenna rules | runs/route_first.rst, 60ff3c9 |
 
 ## Status
 
@@ -41,10 +44,25 @@ Closed:
   sign-off's mutant check catches 29 of 30 mutants over all modules and 15 of
   20 in control logic, and coverage is 100% of lines and 99.76% of branches;
 - synthesis, floorplan, scan and placement at full size, with equivalence of
-  the placed netlist to the RTL.
+  the placed netlist to the RTL;
+- clock tree, global route without overflow, detailed route without
+  violations and a merged GDS;
+- own checks: clock report by corner, SLVT share, stall and broadcast nets,
+  and a scan shift simulation of all eight chains (runs/own_checks.rst).
 
-Open (also in signoff/pending where sign-off judges the item):
-- clock tree, routing, GDS and a whole sign-off run in both modes;
+Open (signoff/pending lists each item that sign-off judges, with its figure):
+- setup after routing: the second layout, with the SRAM clocks on the free
+  tree, misses by 29.3 ps in the flow's view (bank words into the filter lanes
+  and into the tag SRAM addresses);
+- static IR drop of about 14% against the 2% limit, worst in the channel
+  between banks 2 and 3;
+- three clock pins over 60 ps at SS (TT is within the limit);
+- the whole sign-off run was made on the first routed layout, whose SRAM
+  clocks were hung behind clock gates; equivalence, the RTL check, gate-level
+  simulation, power and IR failed or could not run there, and the run did not
+  reach its last checks. No whole run has judged the second layout;
+- the hand-off views (LEF, Liberty at SS and FF, SPEF, pin order) are not
+  written yet;
 - RTL freeze is not declared.
 
 ## Layout of the repository
