@@ -218,3 +218,20 @@ What failed or went unchecked
 The picture shows the signal wiring of the first layout over its macros.
 
 .. image:: route_layout.png
+
+Quick sign-off of the second layout
+-----------------------------------
+
+A sign-off run of slack, electrical and clocks on the second layout
+(``build/signoff/quick2``) was stopped after 40 minutes, before it had
+finished the other modes and corners and the clock check. What it had
+judged::
+
+    PASS  electrical   13 of 13 items passed, 970 s
+    fail setup/func/SS: -0.030371 ns (at least 0), ret0_ready to
+         u_ret.g_port[0].u_port_icg.u_cell/ENA; 71 of 35653 endpoints miss,
+         by 0.292 ns in all
+
+So the second layout misses func setup at SS by 30.4 ps on 71 endpoints,
+in line with the flow's -29.3 ps. Hold, shift mode, the other corners and
+the clock check of this layout were not judged.
