@@ -181,7 +181,14 @@ module tmu_ret (
   logic [3:0][7:0]   ret_tag_q;
   logic [3:0][127:0] ret_data_q;
 
+  logic [3:0]        offer;
+
   assign load = ({4{wait_go}} & wait_ports_q) | ({4{result_go}} & result_ports);
+
+  // The data and tag registers load every result that a port waits for, ready or not,
+  // because they are read only with ret_valid. This keeps ret_ready off the gates'
+  // enables, whose clocks arrive well before the port budget's reference.
+  assign offer = ({4{wait_valid_q}} & wait_ports_q) | ({4{final_now & ~wait_valid_q}} & result_ports);
 
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
@@ -196,7 +203,7 @@ module tmu_ret (
 
     tmu_icg u_port_icg (
       .clk       (clk),
-      .en        (load[n]),
+      .en        (offer[n]),
       .test_mode (test_mode),
       .gclk      (port_clk)
     );
@@ -204,8 +211,7 @@ module tmu_ret (
     logic [7:0]   tag_r;
     logic [127:0] data_r;
 
-    // A port register loads only with wait_go or result_go, so wait_valid_q picks the source
-    // and keeps the ready inputs off the wide data select.
+    // wait_valid_q picks the source, which keeps the ready inputs off the wide data select.
     always_ff @(posedge port_clk) begin
       tag_r <= wait_valid_q ? wait_tags_q[n] : table_tag_q[stage_id_q][n];
       data_r <= wait_valid_q ? wait_data_q : merged;
