@@ -43,7 +43,13 @@ Every register is a scan flop with no asynchronous set or reset. Clock gates
 are the kit's ``ICGx1_ASAP7_75t_R`` behind the ``tmu_icg`` wrapper, with ``SE``
 driven by ``test_mode`` so that every gate is open in shift. We use one gate
 per stage register group and region, some tens in all. Registers that carry a
-reset, and the port registers, stay on ``clk`` and hold through an enable.
+reset, and the port registers, stay on ``clk`` and hold through an enable. The
+return data and tag registers are the exception. Their gate opens for every
+result that the port waits for, ready or not, because they are read only with
+``retN_valid``, and ``retN_ready`` thus reaches only the valid bits and the
+stall registers. A gate's clock arrives well before the registers' mean, which
+the port budget counts from, so an input into a gate's enable would lose that
+difference (180 ps in the first layouts).
 
 Reset
 -----
@@ -552,11 +558,10 @@ and M7 run north to south, so the bus crosses the bank row on M6, and M6 over
 the bank row carries nothing else.
 
 A bank is 42 um tall, which is 656 M6 tracks at 0.064 um. The M6 straps are
-VDD and VSS pairs, 0.288 um wide and 0.096 um apart, on a 5.4 um pitch. With
-spacing, a pair blocks about 12 tracks, and 7.8 pairs cross a bank, so 563
-tracks are left. After the router's 25% layer adjustment, 422 are usable for
-the 288 bits, a spare of 134 tracks (32%). The kit's macro grid, with a 4.32 um
-pitch, would leave 403, so we keep 5.4 um over the bank row. The bus also
+VDD and VSS pairs, 0.576 um wide and 0.096 um apart, on a 5.4 um pitch. With
+spacing, a pair blocks about 20 tracks, and 7.8 pairs cross a bank, so 500
+tracks are left. After the router's 25% layer adjustment, 375 are usable for
+the 288 bits, a spare of 87 tracks (23%). The bus also
 crosses the channels and the central column on M6, where it takes 288 of their
 tracks.
 
@@ -570,9 +575,10 @@ inputs. Port registers on all four edges are balanced to within 30 ps of their
 mean arrival at every corner.
 
 Signals use M1 to M7. The power grid has M1 and M2 rails following the rows,
-M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), and an
-M8 and M9 mesh whose width and pitch the first IR run sets. The supply pins are
-on M9. Macros have 2 um halos and connect their M4 supply pins through the M5
+M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.576 um, 5.4 um pitch), M7
+straps (1.088 um, 10.8 um pitch) and an M8 and M9 mesh (1.6 um, 10.8 um pitch).
+The supply pins are on M9. The pitches were halved after the first routed
+layouts, whose drop was 11.6% by the flow's analysis. Macros have 2 um halos and connect their M4 supply pins through the M5
 straps.
 
 Scan uses 8 chains of equal length within one flop, about 1,900 flops each at
