@@ -132,6 +132,10 @@ for {set pass 0} {$pass < 6 && [llength $late]} {incr pass} {
     lassign $tap net_name arrival net_x net_y
     $input disconnect
     $input connect [$block findNet $net_name]
+    # The buffer stands by the tap's driver and drives the wire to the SRAM
+    # itself. At the SRAM pin, that wire loaded the tree net, whose slew
+    # reached 74 ps at SS.
+    $buffer setLocation $net_x $net_y
     utl::info FLW 912 [format "cts_post: %s pass %d hangs on %s (%.1f ps at its driver, %.1f ps after it), registers from %.1f ps" \
       $name $pass $net_name $arrival $delay $target]
   }
