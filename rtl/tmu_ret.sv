@@ -161,9 +161,11 @@ module tmu_ret (
 
   logic wait_clk;
 
+  // The waiting registers load every final result, also one that leaves at once, because
+  // only wait_valid_q makes them count. That keeps ret_ready off the gate's enable.
   tmu_icg u_w_icg (
     .clk       (clk),
-    .en        (wait_take),
+    .en        (final_now),
     .test_mode (test_mode),
     .gclk      (wait_clk)
   );
