@@ -23,6 +23,7 @@ $(SYNTH_DIR)/gelada_tmu.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) tools/sy
 ORFS_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/base
 ORFS_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/base
 ORFS_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/base
+ECO_DONE = $(ORFS_RESULTS)/6_eco.done
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
@@ -143,7 +144,7 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 CLOCK_CORNERS = SS TT FF
 CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(ORFS_REPORTS)/clock_$(corner).tsv)
 
-$(ORFS_REPORTS)/clock_%.tsv: $(ORFS_RESULTS)/6_final.def flow/clock_report.tcl
+$(ORFS_REPORTS)/clock_%.tsv: $(ECO_DONE) flow/clock_report.tcl
 	CLOCK_ODB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final.spef \
 	  CLOCK_CORNER=$* CLOCK_SDC=constraints/flow.sdc CLOCK_TABLE=$@.tmp \
 	  CLOCK_LIBS="$$($(ORFS) print-$*_LIB_FILES | sed 's/^[^:]*: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -152,11 +153,16 @@ $(ORFS_REPORTS)/clock_%.tsv: $(ORFS_RESULTS)/6_final.def flow/clock_report.tcl
 
 # ECO
 # flow/eco.tcl repairs the routed database in place; the final report and
-# the GDS are then made again from its result.
+# the GDS are then made again from its result. The stamp orders the stage
+# after routing, so that make rebuilds the repaired layout.
 ECO_SETUP_MARGIN ?= 5
 
-eco-run: $(ORFS_RESULTS)/6_final.def flow/eco.tcl
+$(ECO_DONE): $(ORFS_RESULTS)/6_final.gds flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	test ! -s $(ORFS_REPORTS)/6_eco_drc.rpt || (echo "the ECO route left violations"; exit 1)
 	$(ORFS) do-6_report do-gds
+	grep -q "No orphan cells" $(ORFS_LOGS)/6_1_merge.log
 	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
+	touch $@
+
+eco-run: $(ECO_DONE)
