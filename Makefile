@@ -97,13 +97,26 @@ clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
 
 # SIGN-OFF
 # The full run takes up to 40 minutes and 36 GB: run nothing else beside it.
+# The own checks run on the repaired layout first, and every step runs even
+# when an earlier one fails; the target fails at the end if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 QUICK_OUT ?= $(BUILD)/signoff/quick
+FINAL_CHECKS = fpcheck clock-report \
+  "vt-share VT_DESIGN=$(ORFS_RESULTS)/6_final.def" \
+  "stall-report REPORT_ODB=$(ORFS_RESULTS)/6_final.odb REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef" \
+  "scan-sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb"
 
-signoff: $(ORFS_RESULTS)/6_final.gds fpcheck clock-report
-	signoff run signoff/gelada_tmu.toml --out $(SIGNOFF_OUT) -j $(THREADS)
+signoff: $(ECO_DONE)
+	@failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	signoff run signoff/gelada_tmu.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-signoff-quick: $(ORFS_RESULTS)/6_final.gds
+signoff-quick: $(ECO_DONE)
 	signoff run signoff/gelada_tmu.toml --only slack,electrical --out $(QUICK_OUT) -j $(THREADS)
 
 # MODELS AND BENCH
