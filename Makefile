@@ -195,3 +195,8 @@ scan-sim-bad: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/sc
 	  && grep "SCAN SHIFT FAIL" $(SCAN_DIR)/cut/scan_shift.log
 	python3 scripts/scan_shift.py $(SCAN_DIR)/missing.v --out $(SCAN_DIR)/missing > $(SCAN_DIR)/missing.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(SCAN_DIR)/missing.log
+
+# HAND-OFF VIEWS
+.PHONY: views views-check views-check-bad
+
+include tools/views.mk

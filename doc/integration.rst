@@ -151,30 +151,85 @@ workload run on the routed netlist, is given in the run table.
 Hand-off views
 --------------
 
-``make views`` builds the views from the last routed database of the block.
+``make views`` builds the views from the last routed database of the block
+(``6_final.odb`` and its SPEF) as it stands, without running any stage of the
+layout again. The views are written to ``build/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 26 58
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``gelada_tmu.gds``
      - the full layout with the SRAM macros merged
    * - LEF
-     - abstract with signal pins, supply pins on M9, and obstructions over the
-       block on M1 to M8 and on M9 apart from the supply pins
+     - ``gelada_tmu.lef``
+     - abstract with the signal pins on the edges, VDD and VSS on M9, and
+       obstructions over the whole block on every layer that it uses (M1 to
+       M9 and the threshold implants), with each pin cut out
    * - Liberty SS, FF
+     - ``gelada_tmu_SS.lib``, ``gelada_tmu_FF.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with the
        clock insertion delay to the port registers
    * - netlist
-     - the routed Verilog netlist, with scan chains in place
+     - ``gelada_tmu.v``
+     - the routed Verilog netlist, with scan chains in place and without tap,
+       fill and decap cells
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``gelada_tmu.spef``
+     - parasitics extracted from the routed block, with the net names of the
+       netlist
    * - SDC
+     - ``gelada_tmu_func.sdc``, ``gelada_tmu_shift.sdc``
      - the block's constraints for ``func`` and ``shift``
    * - pin order
-     - every pin with its edge, layer and offset
+     - ``gelada_tmu_pins.tsv``
+     - every pin with its direction, edge, layer and offset
+
+The abstract's obstructions cover the whole die, and each pin is cut out of
+its layer's obstruction with one spacing around it (0.024 um on M4 and M5,
+0.04 um on M9), so that a router can reach every pin.
+
+Each Liberty model is written in a session of its own, with only that
+corner's libraries loaded, because with both corners loaded the fast model
+takes the slow clock-to-output times. The models are timed in functional
+mode from ``constraints/views.sdc``, which differs from ``func.sdc`` only in
+leaving out the input driving cell. The model would otherwise count that
+cell on the clock port into every arc. ``scan_en`` and ``test_mode`` are held
+at 0, so they carry no timing arcs. The insertion delay appears as the clock
+tree path of ``clk``, and every output has an early and a late arc from
+``clk``, apart from ``fill_req_addr[5:0]``, which are tied low.
+
+The SPEF view is the final report's extraction, and the netlist keeps the
+database's net names, so the two read together without a mismatch.
+
+The SDC views are written by the layout tool from ``func.sdc`` and
+``shift.sdc`` on the routed block, with both corners loaded as in the layout.
+The port budgets in them name the register nearest the mean clock arrival of
+the routed tree as their reference pin.
+
+The pin order table has one row per pin shape, ordered north, east, south,
+west and then the supply pins over the block. Offsets are in um, measured to
+the middle of the pin from the west end of the north and south edges, from
+the south end of the west and east edges, and from the west edge for the
+supply pins. The last line gives the row count.
+
+``make views-check`` reads every view but the GDS, SPEF and SDC, and fails on
+any file that is missing or cannot be parsed. It requires the following:
+
+- Every port of the netlist is in the LEF, in both Liberty models and in the
+  pin order, with the same direction and bus width.
+- The LEF has VDD and VSS on M9 alone, and obstructions on M1 to M9.
+- Each Liberty model has its corner's voltage and temperature and a clock
+  pin ``clk``.
+- Every clock-to-output arc and the clock insertion delay are shorter at FF
+  than at SS.
+
+``make views-check-bad`` passes only when the check fails on an abstract with
+one pin left out, on a cut Liberty model and on a missing LEF.
 
 The block is not signed off until the run table says so, and views built before
 then carry the state of the last routed run.
