@@ -558,10 +558,11 @@ and M7 run north to south, so the bus crosses the bank row on M6, and M6 over
 the bank row carries nothing else.
 
 A bank is 42 um tall, which is 656 M6 tracks at 0.064 um. The M6 straps are
-VDD and VSS pairs, 0.576 um wide and 0.096 um apart, on a 5.4 um pitch. With
-spacing, a pair blocks about 20 tracks, and 7.8 pairs cross a bank, so 500
-tracks are left. After the router's 25% layer adjustment, 375 are usable for
-the 288 bits, a spare of 87 tracks (23%). The bus also
+VDD and VSS pairs, 0.288 um wide and 0.096 um apart, on a 5.4 um pitch. With
+spacing, a pair blocks about 12 tracks, and 7.8 pairs cross a bank, so 563
+tracks are left. After the router's 25% layer adjustment, 422 are usable for
+the 288 bits, a spare of 134 tracks (32%). The kit's macro grid, with a 4.32 um
+pitch, would leave 403, so we keep 5.4 um over the bank row. The bus also
 crosses the channels and the central column on M6, where it takes 288 of their
 tracks.
 
@@ -575,7 +576,7 @@ inputs. Port registers on all four edges are balanced to within 30 ps of their
 mean arrival at every corner.
 
 Signals use M1 to M7. The power grid has M1 and M2 rails following the rows,
-M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.576 um, 5.4 um pitch), M7
+M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.288 um, 5.4 um pitch), M7
 straps (1.088 um, 10.8 um pitch) and an M8 and M9 mesh (1.6 um, 10.8 um pitch).
 The supply pins are on M9. The pitches were halved after the first routed
 layouts, whose drop was 11.6% by the flow's analysis. Macros have 2 um halos and connect their M4 supply pins through the M5
