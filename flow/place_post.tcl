@@ -1,6 +1,6 @@
-# NORTH BAND
-# The blockage of flow/place_pre.tcl steers global placement only. It comes
-# off before legalization, because it covers tap cells, which the placement
+# NORTH BAND AND PIN ESCAPE
+# The blockages of flow/place_pre.tcl steer global placement only. They come
+# off before legalization, because they cover tap cells, which the placement
 # check then rejects.
 set block [ord::get_db_block]
 set removed 0
@@ -10,6 +10,6 @@ foreach blockage [$block getBlockages] {
     incr removed
   }
 }
-if {$removed != 1} {
-  error "place_post: $removed blockages with a density limit, expected 1"
+if {$removed != 2} {
+  error "place_post: $removed blockages with a density limit, expected 2"
 }

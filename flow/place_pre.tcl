@@ -10,3 +10,9 @@ set width [expr {double([$core dx]) / $dbu}]
 set top [expr {double([$core yMax]) / $dbu}]
 set left [expr {double([$core xMin]) / $dbu + 0.4 * $width}]
 create_blockage -region [list $left [expr {$top - 12.0}] [expr {$left + 0.2 * $width}] $top] -max_density 50
+
+# PIN ESCAPE
+# Each core brings some 340 pins to the north edge at two tracks apart. Their
+# wires turn onto M2 and M4 in the top rows, where single edges still
+# overflowed beside the band above, so the top 3.24 um are held to 40%.
+create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {$top - 3.24}] [expr {double([$core xMax]) / $dbu}] $top] -max_density 40
