@@ -5,9 +5,12 @@ set block [ord::get_db_block]
 # from the clock pin, and left the port's driving cell (BUFx4 in the SDC) to
 # drive that wire: 99 ps of slew at SS on the first routed run. A buffer at
 # the pin drives it now. Placed before the tree, it was taken as a sink.
+# The port keeps a net named clk, which the netlist writer would otherwise
+# rename, leaving the netlist and the SPEF with different clock nets.
 set port [$block findBTerm clk]
 set root_net [$port getNet]
-set pin_net [odb::dbNet_create $block clk_pin]
+$root_net rename clk_entry
+set pin_net [odb::dbNet_create $block clk]
 $pin_net setSigType CLOCK
 $port connect $pin_net
 set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_entry]
