@@ -136,10 +136,12 @@ gate open. The chain lengths are given with the netlist view.
 Supply
 ------
 
-VDD and VSS are brought out as pins on M9, on the block's M8 and M9 mesh. The
-cluster must connect every one of them, because the block's IR figure assumes
-that each pin is fed. The specification's static drop limit of 2% per rail
-applies inside the block, measured from these pins. Drops add through the
+VDD and VSS are brought out as 19 pins each on M9, 1.6 um wide and 10.8 um
+apart, running the height of the block, on the block's M8 and M9 mesh. The
+cluster must feed every one of them along its length, because the block's IR
+figure holds each pin at the supply voltage over its whole length. The
+specification's static drop limit of 2% per rail applies inside the block,
+measured from these pins. Drops add through the
 hierarchy, so the drop in the cluster grid up to the block's pins counts on top
 of it, and the cluster must budget its own share of the chip total with the
 block's 2% already spent.
