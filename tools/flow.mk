@@ -121,8 +121,12 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt
 	$(ORFS) do-5_1_grt
 	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/5_1_*.log
 	@# The router ends with overflow only as a warning. The flow stops on any
-	@# edge over its adjusted capacity in the report of the last route.
-	@! grep -s -H -A3 "violation type" $(ORFS_REPORTS)/congestion_final.rpt
+	@# edge over its adjusted capacity in the last route of the stage. Its
+	@# congestion_final.rpt keeps an earlier route's markers when the last
+	@# one has none (GRT-1279), so the last congestion table is read instead.
+	@awk '/GRT-0096/ { table = 1 } table && /^Total/ { total = $$0; table = 0 } \
+	  END { if (total == "") { print "no congestion table in the log"; exit 2 } \
+	        print "last global route: " total; exit (total ~ / 0 \/  0 \/  0$$/) ? 0 : 1 }' $(ORFS_LOGS)/5_1_grt.log
 	test $(ORFS_REPORTS)/5_final_route.rpt -nt $(ORFS_RESULTS)/4_cts.odb && cat $(ORFS_REPORTS)/5_final_route.rpt
 
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
