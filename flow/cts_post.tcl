@@ -104,13 +104,24 @@ dict for {name old_net} $::sram_clock_nets {
     error "cts_post: no register drives the inputs of $name"
   }
 
+  # The tap lies up to 80 um away. One buffer there drives the long wire,
+  # and one at the SRAM drives its pin: a single buffer at either end left
+  # the wire with the 25 fF pin or the tree net with the wire, at 70 to
+  # 74 ps of slew at SS.
   set buffer_name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $name _]"
   set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
+  set wire_net [odb::dbNet_create $block "${buffer_name}_wire"]
+  $wire_net setSigType CLOCK
+  [$buffer findITerm Y] connect $wire_net
+  set local [odb::dbInst_create $block $buffer_master "${buffer_name}_pin"]
+  $local setLocation $pin_x $pin_y
+  $local setPlacementStatus PLACED
+  [$local findITerm A] connect $wire_net
   set sram_net [odb::dbNet_create $block "${buffer_name}_clk"]
   $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
+  [$local findITerm Y] connect $sram_net
   $clock_pin connect $sram_net
   dict set sram_buffers $name [list $buffer $pin_x $pin_y $target]
 }
@@ -121,7 +132,7 @@ for {set pass 0} {$pass < 6 && [llength $late]} {incr pass} {
     lassign [dict get $sram_buffers $name] buffer pin_x pin_y target
     set input [$buffer findITerm A]
     if {$pass == 0} {
-      set delay 30.0
+      set delay 60.0
     } else {
       # Against the arrival that the tap had before any SRAM joined it, as
       # the choice of tap reckons.
@@ -135,9 +146,6 @@ for {set pass 0} {$pass < 6 && [llength $late]} {incr pass} {
     lassign $tap net_name arrival net_x net_y
     $input disconnect
     $input connect [$block findNet $net_name]
-    # The buffer stands by the tap's driver and drives the wire to the SRAM
-    # itself. At the SRAM pin, that wire loaded the tree net, whose slew
-    # reached 74 ps at SS.
     $buffer setLocation $net_x $net_y
     utl::info FLW 912 [format "cts_post: %s pass %d hangs on %s (%.1f ps at its driver, %.1f ps after it), registers from %.1f ps" \
       $name $pass $net_name $arrival $delay $target]
