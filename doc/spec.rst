@@ -577,7 +577,7 @@ mean arrival at every corner.
 
 Signals use M1 to M7. The power grid has M1 and M2 rails following the rows,
 M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.288 um, 5.4 um pitch), M7
-straps (1.088 um, 10.8 um pitch) and an M8 and M9 mesh (1.6 um, 10.8 um pitch).
+straps (0.544 um, 10.8 um pitch) and an M8 and M9 mesh (1.6 um, 10.8 um pitch).
 The supply pins are on M9. The pitches were halved after the first routed
 layouts, whose drop was 11.6% by the flow's analysis. Macros have 2 um halos and connect their M4 supply pins through the M5
 straps.

@@ -8,16 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The filter lanes and the bank channels draw some 3 W/mm2. With M5 straps
 # every 5.4 um and M6 to M9 every 10.8 or 21.6 um the drop reached 11.6% at
 # SS in the flow's analysis, and each halving of a pitch below took about
-# half of it off. At these pitches it read 2.4% from the M9 pins at SS with
-# the flow's default activity. M6 is held to 0.288 um, because it carries
-# the pass-through over the bank row, and a wider M6 left single horizontal
-# edges over capacity at the bank row's corners.
+# half of it off. M6 is held to 0.288 um, because it carries the
+# pass-through over the bank row, and a wider M6 left single horizontal
+# edges over capacity at the bank row's corners. M7 straps may be at most
+# 0.64 um wide (M7.W.2).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
