@@ -29,3 +29,60 @@ $(SCAN_NETLIST): $(SCAN_ODB) flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_OUT=$@.tmp $(LAYPNR) -exit flow/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
 	mv $@.tmp $@
+
+# FLAT TIMING
+# One session a mode and corner, on the routed database and an extraction of
+# it, compared with sign-off's slacks in FLAT_SIGNOFF_DIR. The block's own
+# SPEF is the default. FLAT_SPEF_DIR=$(BUILD)/signoff/full/parasitics takes
+# sign-off's extraction instead, one file a corner. No rule here names a file
+# that the flow rules make, so these targets never start the layout again.
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_SPEF_DIR ?=
+FLAT_TABLE_DIR = $(FLAT_DIR)$(if $(FLAT_SPEF_DIR),/signoff_spef)
+FLAT_THREADS = 2
+FLAT_MODES = func shift
+FLAT_CORNERS = SS TT FF
+FLAT_TABLES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TABLE_DIR)/$(mode)_$(corner).tsv))
+FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff/full
+FLAT_ODB = $(ORFS_RESULTS)/6_final.odb
+FLAT_SPEFS = $(if $(FLAT_SPEF_DIR),$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF_DIR)/$(corner).spef),$(ORFS_RESULTS)/6_final.spef)
+# The stem is MODE_CORNER. ORFS prints the corner's library list; the call
+# names make itself rather than $(MAKE), so that make -n does not run it.
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(call flat_corner,$(1)).spef,$(ORFS_RESULTS)/6_final.spef)
+flat_libs = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow \
+              BUILD=$(BUILD) print-$(call flat_corner,$(1))_LIB_FILES | sed 's/^[^:]*: //')
+
+$(FLAT_TABLE_DIR)/%.tsv: $(FLAT_ODB) $(FLAT_SPEFS) flow/flat_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	mkdir -p $(FLAT_TABLE_DIR)
+	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$*) FLAT_SDC=constraints/$(call flat_mode,$*).sdc \
+	  FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$*)" FLAT_TABLE=$@.tmp \
+	  $(LAYPNR) -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(FLAT_TABLE_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(FLAT_TABLE_DIR)/$*.log; exit 1)
+	mv $@.tmp $@
+
+flat-timing: $(FLAT_TABLES) scripts/flat_timing.py
+	python3 scripts/flat_timing.py $(FLAT_TABLES) --signoff $(FLAT_SIGNOFF_DIR) --layout $(FLAT_ODB) \
+	  > $(FLAT_TABLE_DIR)/flat_timing.txt || (cat $(FLAT_TABLE_DIR)/flat_timing.txt; exit 1)
+	cat $(FLAT_TABLE_DIR)/flat_timing.txt
+
+# The comparison must fail on a setup slack moved by 50 ps, on a table cut
+# short, on a table left out and on a sign-off folder without its report.
+FLAT_BAD_DIR = $(FLAT_DIR)/tests
+FLAT_KEPT = $(filter-out $(FLAT_TABLE_DIR)/func_SS.tsv,$(FLAT_TABLES))
+
+flat-timing-bad: $(FLAT_TABLES) scripts/flat_timing.py tests/cases/flat_timing_shift.awk
+	mkdir -p $(FLAT_BAD_DIR)
+	awk -f tests/cases/flat_timing_shift.awk $(FLAT_TABLE_DIR)/func_SS.tsv > $(FLAT_BAD_DIR)/func_SS.tsv
+	python3 scripts/flat_timing.py $(FLAT_KEPT) $(FLAT_BAD_DIR)/func_SS.tsv --signoff $(FLAT_SIGNOFF_DIR) \
+	  > $(FLAT_BAD_DIR)/shifted.log 2>&1; \
+	  test $$? -eq 1 && grep "FAIL: func/SS setup slack .* apart" $(FLAT_BAD_DIR)/shifted.log \
+	  && ! grep "cannot check" $(FLAT_BAD_DIR)/shifted.log
+	head -1 $(FLAT_TABLE_DIR)/func_SS.tsv > $(FLAT_BAD_DIR)/cut.tsv
+	python3 scripts/flat_timing.py $(FLAT_KEPT) $(FLAT_BAD_DIR)/cut.tsv --signoff $(FLAT_SIGNOFF_DIR) > $(FLAT_BAD_DIR)/cut.log 2>&1; \
+	  test $$? -eq 1 && grep "cannot check: .*cut.tsv: 0 lines of figures" $(FLAT_BAD_DIR)/cut.log
+	python3 scripts/flat_timing.py $(FLAT_KEPT) --signoff $(FLAT_SIGNOFF_DIR) > $(FLAT_BAD_DIR)/left_out.log 2>&1; \
+	  test $$? -eq 1 && grep "cannot check: no flat timing table for func/SS" $(FLAT_BAD_DIR)/left_out.log
+	python3 scripts/flat_timing.py $(FLAT_TABLES) --signoff $(FLAT_BAD_DIR)/no_signoff > $(FLAT_BAD_DIR)/no_report.log 2>&1; \
+	  test $$? -eq 1 && grep "cannot check: .*report.json: no such file" $(FLAT_BAD_DIR)/no_report.log
