@@ -142,7 +142,7 @@ ci: model-test bench-signoff place fpcheck-bad equivalence early
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad
 # target gives its check a broken input and passes only when the check fails.
-.PHONY: vt-share vt-share-bad stall-report stall-report-bad scan-sim scan-sim-bad
+.PHONY: vt-share vt-share-bad stall-report stall-report-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
 
 include tools/reports.mk
 
