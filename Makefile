@@ -130,7 +130,8 @@ model-test:
 	python3 -m pytest model -q
 
 SIGNOFF_CONFIG = signoff/gelada_tmu.toml
-CI_CHECKS = lock,design,bench,mutants,goals
+# Coverage joined at RTL freeze.
+CI_CHECKS = lock,design,bench,coverage,mutants,goals
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci

@@ -664,5 +664,8 @@ run records, and none are given here.
 Status
 ------
 
-RTL freeze: open. It will be declared here, with the outline that joins the
-specification's limits and the final ``PendDepth``.
+The RTL is frozen at commit 2d1ffc3, with ``PendDepth`` = 4 and an outline of
+210.384 x 140.400 um. The last changes before the freeze took ``retN_ready``
+off the enables of the return clock gates, whose clocks arrive 170 to 180 ps
+before the port budget's reference. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
