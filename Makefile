@@ -82,13 +82,16 @@ clock-report: $(CLOCK_TABLES) scripts/clock_report.py
 	  || (cat $(ORFS_REPORTS)/clock_report.txt; exit 1)
 	cat $(ORFS_REPORTS)/clock_report.txt
 
-# The report must fail on a clock pin over the slew limit, on a cut table and
-# on a missing one.
+# The report must fail on a clock pin over the slew limit, on a port register
+# 40 ps late, on a cut table and on a missing one.
 clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
 	mkdir -p $(BUILD)/tests
 	awk -F '\t' -v OFS='\t' '$$3 == "register" && !done { $$7 = "75.00"; done = 1 } { print }' $< > $(BUILD)/tests/slow_clock_pin.tsv
 	python3 scripts/clock_report.py $(BUILD)/tests/slow_clock_pin.tsv > $(BUILD)/tests/slow_clock_pin.log 2>&1; \
 	  test $$? -eq 1 && grep "SLEW .* 75.0 ps > 60.0 ps" $(BUILD)/tests/slow_clock_pin.log
+	awk -F '\t' -v OFS='\t' '$$8 == "1" && !done { $$6 += 40; done = 1 } { print }' $< > $(BUILD)/tests/late_port_register.tsv
+	python3 scripts/clock_report.py $(BUILD)/tests/late_port_register.tsv > $(BUILD)/tests/late_port_register.log 2>&1; \
+	  test $$? -eq 1 && grep "PORT .* over 30.0 ps" $(BUILD)/tests/late_port_register.log
 	head -1000 $< > $(BUILD)/tests/cut_clock_table.tsv
 	python3 scripts/clock_report.py $(BUILD)/tests/cut_clock_table.tsv > $(BUILD)/tests/cut_clock_table.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check .*cut short" $(BUILD)/tests/cut_clock_table.log

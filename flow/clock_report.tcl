@@ -58,15 +58,33 @@ while {[llength $pending]} {
   }
 }
 
+# PORT REGISTERS
+# Registers that an input reaches or that drive an output, whose clock the
+# port budgets count from. scan_en and test_mode reach every register and
+# clock gate, and are constant in both modes.
+set port_registers {}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  dict set port_registers [regsub {/[^/]+$} [get_full_name $pin] {}] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  dict set port_registers [regsub {/[^/]+$} [get_full_name $pin] {}] 1
+}
+
 # TABLE
 set table [open $::env(CLOCK_TABLE) w]
-puts $table "corner\tpin\tkind\tcell\tgated\tarrival_ps\tslew_ps"
+puts $table "corner\tpin\tkind\tcell\tgated\tarrival_ps\tslew_ps\tport"
 foreach row $rows {
   lassign $row name kind master_name gated
   set pin [get_pins $name]
+  set full_name [get_full_name $pin]
   set arrival [get_property $pin arrival_max_rise]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  puts $table [format "%s\t%s\t%s\t%s\t%d\t%.2f\t%.2f" $::env(CLOCK_CORNER) [get_full_name $pin] $kind $master_name $gated $arrival $slew]
+  set port [expr {$kind eq "register" && [dict exists $port_registers [regsub {/[^/]+$} $full_name {}]]}]
+  puts $table [format "%s\t%s\t%s\t%s\t%d\t%.2f\t%.2f\t%d" $::env(CLOCK_CORNER) $full_name $kind $master_name $gated $arrival $slew $port]
 }
 puts $table "end\t[llength $rows]"
 close $table
