@@ -88,6 +88,22 @@ at FF. Area is standard-cell area without the macros.
      - 0 (global route)
      - 0
      - 13,816
+   * - `route_fifth.rst <route_fifth.rst>`_, fourth layout, after ECO
+     - routed, extracted
+     - +5.1
+     - 0
+     - +9.0
+     - 0 (global route)
+     - 0 (router), 38 (sign-off, M7 width)
+     - 14,191
+   * - `route_fifth.rst <route_fifth.rst>`_, fifth layout, after ECO
+     - routed, extracted
+     - +5.0
+     - 0
+     - +8.6
+     - 0 (global route)
+     - 0
+     - 14,120
 
 Overflow is the global placer's final density overflow, or the global
 router's where marked. Routed runs time with propagated clocks.
