@@ -107,3 +107,8 @@ at FF. Area is standard-cell area without the macros.
 
 Overflow is the global placer's final density overflow, or the global
 router's where marked. Routed runs time with propagated clocks.
+
+``signoff.csv`` holds sign-off's main figures of the fifth layout. It is
+written by ``signoff run signoff/gelada_tmu.toml --record`` (verdict OPEN, 24
+checks passed, the four audit-bound checks open), and the record check
+compares later runs with it.
