@@ -131,7 +131,10 @@ Test
 Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, of equal length
 within one flop. In functional mode ``scan_en`` and ``test_mode`` are 0. In scan
 shift both are 1, and ``clk`` runs at 100 MHz. ``test_mode`` holds every clock
-gate open. The chain lengths are given with the netlist view.
+gate open. Chains 0 to 5 hold 2,193 flops and chains 6 and 7 hold 2,192, in
+the routed netlist. Chains 0 to 5 invert from input to
+output and 6 and 7 do not. ``make scan-sim`` traces and flushes every chain of
+the final netlist.
 
 Supply
 ------

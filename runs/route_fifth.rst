@@ -209,5 +209,3 @@ What failed or went unchecked
   on this block (above).
 - The flow's own IR analysis reads 2.11% and 2.30% at SS on the fifth
   layout, from points on the pins and with default activity.
-- The hand-off views carry no scan chain lengths yet; the integration notes
-  give them, and ``make scan-sim`` traces every chain.

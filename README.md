@@ -68,8 +68,7 @@ Open (signoff/pending lists each item, with its reason):
   placed layout in CI, and the clock report stands in for the clock check.
   These rows start with 'tool:';
 - the locked cell limit of 100,000 is twice the planned 50,000 (row
-  `locked_cells_limit`);
-- the hand-off views give no scan chain lengths yet.
+  `locked_cells_limit`).
 
 ## Layout of the repository
 
