@@ -100,5 +100,5 @@ the sign-off command, the flat timing and the views. On the fifth layout it
 took 88 minutes, most of them in sign-off's audit session until its
 time-out, and up to 36 GB.
 
-`make ci` passed in a clean clone with an empty HOME on commit dc1a0f0 in
-15 minutes, with coverage among its sign-off checks.
+`make ci` passed in a clean clone with an empty HOME on commit 15fdadb in
+15 minutes 19 seconds, with coverage among its sign-off checks.
