@@ -32,9 +32,9 @@ What changed after the second layout
   had put an OA332 gate straight on ``ret0_ready`` in the fourth layout.
 - The global route is judged by the last congestion table of the stage,
   because its congestion report keeps an earlier route's markers when the
-  last route has none (GRT-1279). With M7 at 0.544 um, one M6 edge beside a
-  strap stayed one track over the 10% reserve, so M6 keeps 5%, the straps
-  already taking 12% of it.
+  last route has none. With M7 at 0.544 um, one M6 edge beside a strap
+  stayed one track over the 10% reserve, so M6 keeps 5%, the straps already
+  taking 12% of it.
 
 Flow results
 ------------
