@@ -133,15 +133,16 @@ model-test:
 	python3 -m pytest model -q
 
 SIGNOFF_CONFIG = signoff/gelada_tmu.toml
-# Coverage joined at RTL freeze.
-CI_CHECKS = lock,design,bench,coverage,mutants,goals
+# Coverage joined at RTL freeze. The placement check measures the outline
+# goal on the placed layout here, and on the routed one in the full run.
+CI_CHECKS = lock,design,bench,coverage,mutants,placement,goals
 
-bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci
+bench-signoff: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -D def=$(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # CI: function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
-ci: model-test bench-signoff place fpcheck-bad equivalence early
+ci: model-test place bench-signoff fpcheck-bad equivalence early
 
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad

@@ -1,7 +1,8 @@
 # GELADA-TMU: the specification's limits for the flat block (GELADA-TMU partition hand-off, Targets)
 kind = "block"
 kit = "asap7"
-cells = 100000                   # ceiling: twice the planned 50,000 cells
+cells = 100000                   # planned cells for the size bar: twice the 50,000 estimate,
+                                 # since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 2                  # static drop on each rail
@@ -80,3 +81,8 @@ max = 2.0
 [[goal]]
 figure = "bench_accept_interval_cycles"   # sustained quads offered every cycle, repeats included
 max = 1.0
+
+# Outline from the 53% starting utilization, 1.5:1 east-west, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"                   # 210.384 x 140.400 um
+max = 29540

@@ -1,9 +1,14 @@
 include = "signoff/gelada_tmu.limits.toml"
 design = "design.json"
 
+# The routed layout by default; CI gives its placed one (-D def=...) for the
+# placement check and the outline goal.
+[vars]
+def = "build/flow/results/asap7/gelada_tmu/base/6_final.def"
+
 [files]
 synth = "build/synth/gelada_tmu.v"
-def = "build/flow/results/asap7/gelada_tmu/base/6_final.def"
+def = "$def"
 gds = "build/flow/results/asap7/gelada_tmu/base/6_final.gds"
 
 [[mode]]
