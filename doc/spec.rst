@@ -6,8 +6,9 @@ send quads of texel-space coordinates, and the block answers each quad with one
 bilinear RGBA8 result, read through an 8 KB two-way texel cache that is filled
 from the adjacent cluster L1. A 288-bit bus of the neighbouring cluster crosses
 the block in two flop stages. The block is one flat hard macro on ASAP7 at
-1.0 GHz, with about 50,000 standard cells and eight SRAM macros, and the same
-macro is placed in all four clusters.
+1.0 GHz, with about 70,000 standard cells (69,729 after synthesis of the
+frozen RTL) and eight SRAM macros, and the same macro is placed in all four
+clusters.
 
 What is seen at the ports is given in the interface specification, and this
 note does not repeat it. Here we fix the clocking, the reset, the pipeline and
@@ -373,7 +374,8 @@ Miss path
 A missed lookup takes a pending buffer entry at TCMP and completes there without
 the lookup pipeline. ``PendDepth`` is 4 (4 to 8 allowed). It was set after the
 first synthesis, which gave 68,858 cells at depth 4 and 76,783 at depth 8, so 4
-is the depth nearest the planned 50,000 (runs/synth_first.rst). An entry holds the lookup
+is the least depth allowed and the nearest to the first estimate of 50,000
+cells (runs/synth_first.rst). An entry holds the lookup
 id, pixel mask, weights and texel selects, and one 64-bit word per pixel and
 bank (4 x 4 words) with a written flag and the line it comes from. Words of
 lines that hit are written from the lookup's own bank passes, and words of
@@ -450,17 +452,19 @@ Floorplan
 Outline
 ~~~~~~~
 
-We estimate 15,000 flops and 50,000 cells, about 9,400 um2 of cells with scan
-flops, and 3,160 um2 of macros (4 x 702.2 plus 4 x 87.8). At 53% utilization
-with macros counted, the core is 23,700 um2, which at 1.5:1 gives about
-190 x 126 um. The first synthesis resets the cell area and with it the outline,
-and the outline joins the specification's limits at RTL freeze.
+The first estimate of 15,000 flops and 50,000 cells was 40% short. Synthesis
+of the frozen RTL gives 17,542 flops and 69,729 cells, 12,068 um2 of cells
+with scan flops, and 3,160 um2 of macros (4 x 702.2 plus 4 x 87.8). At 53%
+utilization with macros counted, the core needs 28,733 um2. On the placement
+grid at 1.5:1 that gives a core of 208.224 x 138.240 um and a die of
+210.384 x 140.400 um (29,538 um2), which joined the specification's limits at
+RTL freeze.
 
 Regions
 ~~~~~~~
 
-The coordinates below are for the planned outline, with y = 0 at the south
-edge. The floorplan script places every macro by query from these rules.
+The coordinates below are for the first estimate's outline of 190 x 126 um,
+with y = 0 at the south edge. The floorplan script places every macro by query from these rules.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +586,8 @@ The supply pins are on M9. The pitches were halved after the first routed
 layouts, whose drop was 11.6% by the flow's analysis. Macros have 2 um halos and connect their M4 supply pins through the M5
 straps.
 
-Scan uses 8 chains of equal length within one flop, about 1,900 flops each at
-15,000 flops, stitched by placement within each region. Chain inputs and
+Scan uses 8 chains of equal length within one flop, 2,192 or 2,193 flops each
+at 17,542 flops, stitched by placement within each region. Chain inputs and
 outputs are on the south edge.
 
 Budgets
@@ -655,8 +659,11 @@ Power and cells
   (0.7 V), so the budget is 14 mV from the M9 pins to any cell or macro pin.
 - For IR analysis each bank draws 4 mW and each tag macro 1.5 mW, 22 mW or
   31 mA in all. The cell power comes from the workload run.
-- SLVT cells are at most 28% of all cells (14,000 of 50,000). LVT is not
+- SLVT cells are at most 28% of all cells (19,524 of 69,729). LVT is not
   restricted.
+- Sign-off's size bar counts from 100,000 cells, twice the first estimate,
+  because synthesis settings alone move the count by half. The measured
+  69,729 cells lie within it without padding or cut function.
 
 Figures from synthesis, placement and routing are recorded in the run table and
 run records, and none are given here.
