@@ -30,6 +30,12 @@ $(SCAN_NETLIST): $(SCAN_ODB) flow/write_netlist.tcl
 	  || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
 	mv $@.tmp $@
 
+# SCAN SHIFT SIMULATION
+# scripts/scan_shift.py adds -f with its source list. The netlist starts from
+# X and every chain is filled from scan_in, so no start state is set.
+SCAN_SIMULATOR = poppy sim --top scan_shift_tb --timescale 1ns/1ps --seed 1 \
+                 --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
+
 # FLAT TIMING
 # One session a mode and corner, on the routed database and an extraction of
 # it, compared with sign-off's slacks in FLAT_SIGNOFF_DIR. The block's own
@@ -58,6 +64,7 @@ $(FLAT_TABLE_DIR)/%.tsv: $(FLAT_ODB) $(FLAT_SPEFS) flow/flat_timing.tcl constrai
 	mkdir -p $(FLAT_TABLE_DIR)
 	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$*) FLAT_SDC=constraints/$(call flat_mode,$*).sdc \
 	  FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$*)" FLAT_TABLE=$@.tmp \
+	  $(if $(filter func,$(call flat_mode,$*)),FLAT_SRAM_TABLE=$(FLAT_TABLE_DIR)/$*.sram.tsv) \
 	  $(LAYPNR) -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(FLAT_TABLE_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(FLAT_TABLE_DIR)/$*.log; exit 1)
 	mv $@.tmp $@
