@@ -103,6 +103,9 @@ clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
 # The own checks run on the repaired layout first, and every step runs even
 # when an earlier one fails; the target fails at the end if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+# The early run on the routed layout judges sdc, constrained and exceptions
+# with the chains stitched, where the full run's audit cannot finish.
+EARLY_FINAL_OUT ?= $(BUILD)/signoff/early_final
 QUICK_OUT ?= $(BUILD)/signoff/quick
 FINAL_CHECKS = fpcheck clock-report \
   "vt-share VT_DESIGN=$(ORFS_RESULTS)/6_final.def" \
@@ -114,8 +117,11 @@ signoff: $(ECO_DONE)
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \
+	signoff run signoff/gelada_tmu.toml --early $(ORFS_RESULTS)/6_final.def --out $(EARLY_FINAL_OUT) \
+	  -j $(THREADS) || failed="$$failed early-final"; \
 	signoff run signoff/gelada_tmu.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory sram-margins || failed="$$failed sram-margins"; \
 	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -140,14 +146,16 @@ CI_CHECKS = lock,design,bench,coverage,mutants,placement,goals
 bench-signoff: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -D def=$(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# CI: function checks, the flow through global placement with its own checks,
-# equivalence of the placed netlist with the RTL, and the early sign-off run.
-ci: model-test place bench-signoff fpcheck-bad equivalence early
+# CI: function checks, the bench and the four-state check in the simulator,
+# the flow through global placement with its own checks, equivalence of the
+# placed netlist with the RTL, and the early sign-off run.
+ci: model-test bench xcheck place bench-signoff fpcheck-bad equivalence early
 
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad
 # target gives its check a broken input and passes only when the check fails.
 .PHONY: vt-share vt-share-bad stall-report stall-report-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
+.PHONY: sram-margins sram-margins-bad
 
 include tools/reports.mk
 
@@ -188,20 +196,44 @@ stall-report-bad: $(STALL_TABLE) scripts/stall_broadcast.py tests/cases/stall_cl
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_stall_table.log
 
 scan-sim: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/scan_shift_tb.sv
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_DIR)/good --threads $(OWN_THREADS)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out $(SCAN_DIR)/good --simulator "$(SCAN_SIMULATOR)"
 
 # One scan input tied low in the middle of a chain must fail the simulation.
 scan-sim-bad: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/scan_shift_tb.sv tests/cases/cut_scan_chain.awk
 	mkdir -p $(SCAN_DIR)/cut
 	awk -f tests/cases/cut_scan_chain.awk $(SCAN_NETLIST) > $(SCAN_DIR)/cut/netlist.v
 	python3 scripts/scan_shift.py $(SCAN_DIR)/cut/netlist.v --out $(SCAN_DIR)/cut \
-	  --threads $(OWN_THREADS) > $(SCAN_DIR)/cut/scan_shift.log 2>&1; \
+	  --simulator "$(SCAN_SIMULATOR)" > $(SCAN_DIR)/cut/scan_shift.log 2>&1; \
 	  test $$? -eq 1 && grep "FAIL: chain .* ends after" $(SCAN_DIR)/cut/scan_shift.log \
 	  && grep "SCAN SHIFT FAIL" $(SCAN_DIR)/cut/scan_shift.log
-	python3 scripts/scan_shift.py $(SCAN_DIR)/missing.v --out $(SCAN_DIR)/missing > $(SCAN_DIR)/missing.log 2>&1; \
+	python3 scripts/scan_shift.py $(SCAN_DIR)/missing.v --out $(SCAN_DIR)/missing --simulator "$(SCAN_SIMULATOR)" \
+	  > $(SCAN_DIR)/missing.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(SCAN_DIR)/missing.log
 
 # HAND-OFF VIEWS
 .PHONY: views views-check views-check-bad
 
 include tools/views.mk
+
+# SRAM PATH SLACKS
+# Written by the flat timing sessions in func mode; estimates, since the
+# SRAMs have a typical view only.
+SRAM_TABLES = $(foreach corner,$(FLAT_CORNERS),$(FLAT_TABLE_DIR)/func_$(corner).sram.tsv)
+
+sram-margins: $(FLAT_TABLES) scripts/sram_margins.py
+	python3 scripts/sram_margins.py $(SRAM_TABLES) > $(FLAT_TABLE_DIR)/sram_margins.txt \
+	  || (cat $(FLAT_TABLE_DIR)/sram_margins.txt; exit 1)
+	cat $(FLAT_TABLE_DIR)/sram_margins.txt
+
+# The report must fail on a negative slack, on a table cut short and on a
+# missing one.
+sram-margins-bad: $(FLAT_TABLES) scripts/sram_margins.py
+	mkdir -p $(FLAT_BAD_DIR)
+	awk -F '\t' -v OFS='\t' 'NR == 2 { $$5 = -3.0 } { print }' $(FLAT_TABLE_DIR)/func_SS.sram.tsv > $(FLAT_BAD_DIR)/negative.sram.tsv
+	python3 scripts/sram_margins.py $(FLAT_BAD_DIR)/negative.sram.tsv > $(FLAT_BAD_DIR)/sram_negative.log 2>&1; \
+	  test $$? -eq 1 && grep "FAIL: SS max slack into the SRAMs is -3.0 ps" $(FLAT_BAD_DIR)/sram_negative.log
+	head -3 $(FLAT_TABLE_DIR)/func_SS.sram.tsv > $(FLAT_BAD_DIR)/cut.sram.tsv
+	python3 scripts/sram_margins.py $(FLAT_BAD_DIR)/cut.sram.tsv > $(FLAT_BAD_DIR)/sram_cut.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*cut short" $(FLAT_BAD_DIR)/sram_cut.log
+	python3 scripts/sram_margins.py $(FLAT_BAD_DIR)/missing.sram.tsv > $(FLAT_BAD_DIR)/sram_missing.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*no such file" $(FLAT_BAD_DIR)/sram_missing.log

@@ -225,10 +225,11 @@ reset, so a packet is taken in the first cycle a port is ready again.
 Runs
 ----
 
-The bench is built by ``verilator --binary --timing`` and runs from the
-repository root. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and
-``make bench-verilator`` and the four-state simulator's target in
-``tools/sim.mk`` run it outside the sign-off.
+The bench runs from the repository root, and each run ends with ``BENCH
+PASS`` or ``BENCH FAIL``. ``make bench`` runs every run below in the simulator,
+with one log a run in ``build/sim/bench``. The sign-off builds the bench in
+Verilator and runs every run except the one from a random start state, so the
+bench must keep compiling there too.
 
 .. list-table::
    :header-rows: 1
@@ -294,9 +295,10 @@ repository root. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and
    * - ``+test=random +seed=1``, ``+seed=2``
      - 24 phases of random traffic, readies, L1 timing, offer drops and swaps,
        with one 4-cycle reset
-   * - ``+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+1``
-     - the same from a random start state: Verilator fills every register at
-       random before the power-on reset
+   * - ``+test=random +seed=3``, random start state
+     - the same from a random start state: the simulator fills every register
+       of the block at random before the power-on reset (``random-start`` in
+       ``BENCH_RUNS``, ``tools/sim.mk``)
 
 Figures
 -------

@@ -87,3 +87,31 @@ puts $table [join {mode corner setup_wns_ps setup_tns_ps setup_violators hold_wn
 puts $table [join [list $::env(FLAT_MODE) $::env(FLAT_CORNER) {*}[lrange $setup 0 2] {*}[lrange $hold 0 2] \
   {*}[lrange $setup 3 4] {*}[lrange $hold 3 4]] \t]
 close $table
+
+# SRAM PATHS
+# The SRAMs have a typical view only, derated by 10% at SS and FF, so their
+# slacks are estimates. The worst path into the data pins bounds the setup
+# and hold times that the macros could add, and the worst path out of rd_out
+# their clock-to-output delay.
+if {[info exists ::env(FLAT_SRAM_TABLE)]} {
+  set srams [get_cells -filter "ref_name =~ fakeram*" *]
+  if {[llength $srams] != 8} {
+    error "flat_timing: [llength $srams] SRAMs, expected 8"
+  }
+  set inputs [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects $srams -filter "direction == output"]
+  set table [open $::env(FLAT_SRAM_TABLE) w]
+  puts $table [join {mode corner side direction slack_ps from to} \t]
+  foreach side {max min} {
+    foreach {direction option pins} [list into -to $inputs out_of -through $outputs] {
+      set paths [find_timing_paths -path_delay $side $option $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        error "flat_timing: no $side path $direction the SRAMs"
+      }
+      set path [lindex $paths 0]
+      puts $table [join [list $::env(FLAT_MODE) $::env(FLAT_CORNER) $side $direction [format %.1f [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+  }
+  close $table
+}

@@ -82,8 +82,9 @@ def expression(text, names):
     return " ".join(out)
 
 
-# The kit's own models are built on UDP tables, which Verilator does not read,
-# so each cell is written anew from its Liberty function.
+# The kit's own models cover the RVT cells alone and are built on UDP tables,
+# which not every simulator reads, so each cell is written anew from its
+# Liberty function.
 def model(name, cell):
     if cell["others"]:
         raise ModelError(f"{name} has {', '.join(cell['others'])}, which this generator does not model")

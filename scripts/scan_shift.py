@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -105,12 +106,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True, help="build folder of this run")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulator", required=True,
+                        help="command that compiles and runs the source list given to it as -f FILE")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     faults = []
 
     try:
+        command = shlex.split(args.simulator)
+        if not command:
+            raise CheckError("no simulator command was given")
         instances, loads = read_netlist(args.netlist)
 
         # CHAINS
@@ -156,14 +161,12 @@ def main():
             raise CheckError(f"cell_models failed, see {args.out}/cell_models.log")
 
         # SIMULATION
-        objects = os.path.join(args.out, "obj")
-        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--top-module", "scan_shift_tb", "--timescale", "1ns/1ps", "-I" + args.out, "--Mdir", objects, "-o", "scan_shift_tb",
-                   "-j", str(args.threads), models, *CELL_MODELS, *MACRO_MODELS, args.netlist, "tb/scan_shift_tb.sv"]
-        if run(command, os.path.join(args.out, "verilator.log")):
-            raise CheckError(f"Verilator failed, see {args.out}/verilator.log")
+        sources = os.path.join(args.out, "sources.f")
+        with open(sources, "w") as listing:
+            listing.write("\n".join([f"+incdir+{args.out}", models, *CELL_MODELS, *MACRO_MODELS, args.netlist,
+                                      "tb/scan_shift_tb.sv"]) + "\n")
         simulation_log = os.path.join(args.out, "simulation.log")
-        code = run([os.path.join(objects, "scan_shift_tb")], simulation_log)
+        code = run(command + ["-f", sources], simulation_log)
         with open(simulation_log) as log:
             output = log.read()
         if code or not re.search(r"^SCAN SHIFT (PASS|FAIL)", output, re.M):
