@@ -110,7 +110,7 @@ $(BUILD)/images/layout.png: $(ORFS_RESULTS)/3_place.def flow/images.tcl
 # aims at -max_slew on register clock pins. The tree is held to 40 ps of skew
 # and 45 ps of slew at SS, below the 60 ps clock-pin limit, which applies at TT.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/parasitics.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/parasitics.tcl
 
 $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS) do-cts
@@ -160,9 +160,13 @@ $(ORFS_REPORTS)/clock_%.tsv: $(ECO_DONE) flow/clock_report.tcl
 # the GDS are then made again from its result. The stamp orders the stage
 # after routing, so that make rebuilds the repaired layout.
 ECO_SETUP_MARGIN ?= 5
+# laypnr pads ends that meet hold only narrowly, also at a margin of 0
+# (RSZ-9495). -hold_missed_only leaves them as they are.
+ECO_HOLD_ARGS ?= -hold_missed_only
 
 $(ECO_DONE): $(ORFS_RESULTS)/6_final.gds flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 	test ! -s $(ORFS_REPORTS)/6_eco_drc.rpt || (echo "the ECO route left violations"; exit 1)
 	$(ORFS) do-6_report do-gds
 	grep -q "No orphan cells" $(ORFS_LOGS)/6_1_merge.log
