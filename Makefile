@@ -110,7 +110,7 @@ QUICK_OUT ?= $(BUILD)/signoff/quick
 FINAL_CHECKS = fpcheck clock-report \
   "vt-share VT_DESIGN=$(ORFS_RESULTS)/6_final.def" \
   "stall-report REPORT_ODB=$(ORFS_RESULTS)/6_final.odb REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef" \
-  "scan-sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb"
+  "scan-sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb" hold-classes
 
 signoff: $(ECO_DONE)
 	@failed=""; \
@@ -155,7 +155,7 @@ ci: model-test bench xcheck place bench-signoff fpcheck-bad equivalence early
 # Targets of the specification that sign-off does not measure. Each *-bad
 # target gives its check a broken input and passes only when the check fails.
 .PHONY: vt-share vt-share-bad stall-report stall-report-bad scan-sim scan-sim-bad flat-timing flat-timing-bad
-.PHONY: sram-margins sram-margins-bad
+.PHONY: sram-margins sram-margins-bad hold-classes
 
 include tools/reports.mk
 
@@ -174,6 +174,10 @@ vt-share-bad: $(VT_DESIGN) scripts/vt_share.py tests/cases/slvt_swap.awk
 	  test $$? -eq 2 && grep "cannot check" $(BUILD)/tests/cut_vt.log
 	python3 scripts/vt_share.py $(BUILD)/tests/missing.def > $(BUILD)/tests/missing_vt.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_vt.log
+
+# Hold buffers of the final netlist by the endpoints that they serve
+hold-classes: $(ECO_DONE) scripts/hold_classes.py
+	python3 scripts/hold_classes.py $(ORFS_RESULTS)/6_final.v --tsv $(ORFS_REPORTS)/hold_classes.tsv
 
 stall-report: $(STALL_TABLE) scripts/stall_broadcast.py
 	python3 scripts/stall_broadcast.py $(STALL_TABLE) --tsv $(STALL_DIR)/stall_broadcast.tsv \

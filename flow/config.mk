@@ -27,7 +27,11 @@ export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # The platform sets this list after the design's settings, so it is forced
 # here. Scan flops and clock gates stay out of repair, and DFFHQx4, latches
 # and flops with asynchronous pins have no scan twin.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# The weak xp cells stay barred, apart from the HB delay cells. At FF an
+# HB4xp67 gives 35 ps in the area of a BUFx4 (19 ps), so hold repair needs
+# fewer cells.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export DONT_USE_CELLS
 
 # FLOORPLAN

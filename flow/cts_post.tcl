@@ -166,6 +166,10 @@ dict for {name entry} $sram_buffers {
 
 global_connect
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

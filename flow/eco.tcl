@@ -19,8 +19,9 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Setup is repaired to a small margin for the sign-off extraction, which
 # differs from the flow's by a few ps. Hold keeps no margin here, because
-# every end that met the flow's 10 ps would otherwise get a buffer. Only new
-# and resized cells move; the rest of the placement is held.
+# every end that met the flow's 10 ps would otherwise get a buffer, and
+# ECO_HOLD_ARGS keeps the repair off the ends that already meet hold. Only
+# new and resized cells move; the rest of the placement is held.
 remove_fillers
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -28,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 0 {*}$::env(ECO_HOLD_ARGS) -verbose
 
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
