@@ -133,8 +133,10 @@ within one flop. In functional mode ``scan_en`` and ``test_mode`` are 0. In scan
 shift both are 1, and ``clk`` runs at 100 MHz. ``test_mode`` holds every clock
 gate open. Chains 0 to 5 hold 2,193 flops and chains 6 and 7 hold 2,192, in
 the routed netlist. Chains 0 to 5 invert from input to
-output and 6 and 7 do not. ``make scan-sim`` traces and flushes every chain of
-the final netlist.
+output and 6 and 7 do not. The order of the flops within a chain follows the
+clock leaves of the built tree, so a pattern generator must read the chains
+from the routed netlist, not from the placed one. ``make scan-sim`` traces and
+flushes every chain of the final netlist.
 
 Supply
 ------

@@ -587,8 +587,11 @@ layouts, whose drop was 11.6% by the flow's analysis. Macros have 2 um halos and
 straps.
 
 Scan uses 8 chains of equal length within one flop, 2,192 or 2,193 flops each
-at 17,542 flops, stitched by placement within each region. Chain inputs and
-outputs are on the south edge.
+at 17,542 flops. Each chain takes one of eight strips from west to east and
+is stitched by placement, and once the clock tree is built its flops are put
+in order leaf by leaf along the same path, so that a scan link rarely crosses
+leaves and needs no hold buffer. Chain inputs and outputs are on the south
+edge.
 
 Budgets
 -------
