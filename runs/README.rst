@@ -104,11 +104,27 @@ at FF. Area is standard-cell area without the macros.
      - 0 (global route)
      - 0
      - 14,120
+   * - `route_sixth.rst <route_sixth.rst>`_, scan order by mean position
+     - global route (stopped)
+     -
+     -
+     -
+     - 1 (global route)
+     - not routed
+     -
+   * - `route_sixth.rst <route_sixth.rst>`_, sixth layout, 5269e52, after ECO
+     - routed, extracted
+     - +7.5
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 13,261
 
 Overflow is the global placer's final density overflow, or the global
 router's where marked. Routed runs time with propagated clocks.
 
-``signoff.csv`` holds sign-off's main figures of the fifth layout. It is
+``signoff.csv`` holds sign-off's main figures of the sixth layout. It is
 written by ``signoff run signoff/gelada_tmu.toml --record`` (verdict OPEN, 24
 checks passed, the four audit-bound checks open), and the record check
 compares later runs with it.
