@@ -41,7 +41,18 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+
+# Several registers lie within a picosecond of the mean arrival, and their
+# early arrivals differ by up to 3 ps, so two timers can pick different ones.
+# A cross-check of sign-off's timing names sign-off's pin in
+# ::budget_reference_pin to count from the same register.
+if {[info exists ::budget_reference_pin]} {
+  set reference [get_pins -quiet $::budget_reference_pin]
+  if {[llength $reference] != 1} { error "no single pin $::budget_reference_pin" }
+  set outside [list -clock clk -reference_pin $reference]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 proc set_port_budget {patterns budget} {
   foreach pattern $patterns {

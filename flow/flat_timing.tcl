@@ -1,6 +1,6 @@
 # Setup and hold of the routed block in one mode at one corner, for
 # scripts/flat_timing.py. The environment gives FLAT_ODB, FLAT_SPEF, FLAT_SDC,
-# FLAT_MODE, FLAT_CORNER, FLAT_LIBS and FLAT_TABLE. One corner a session,
+# FLAT_MODE, FLAT_CORNER, FLAT_LIBS, FLAT_REFERENCE_PIN and FLAT_TABLE. One corner a session,
 # because with several loaded the worst slack is that of all of them.
 
 # DESIGN
@@ -39,7 +39,11 @@ if {[llength $loaded]} {
 puts "flat_timing: [llength $drivers] unannotated drivers, none with a load"
 
 # CONSTRAINTS
+# The port budgets count from the register that sign-off took in this mode
+# and corner (FLAT_REFERENCE_PIN), since the pin nearest the mean differs
+# between the timers.
 set ::clock_tree_built 1
+set ::budget_reference_pin $::env(FLAT_REFERENCE_PIN)
 read_sdc $::env(FLAT_SDC)
 if {$::sdc_mode ne $::env(FLAT_MODE)} {
   error "flat_timing: $::env(FLAT_SDC) sets mode $::sdc_mode, expected $::env(FLAT_MODE)"
@@ -48,7 +52,9 @@ set reference [lsearch -exact $::outside -reference_pin]
 if {$reference < 0} {
   error "flat_timing: the port budgets count from the clock edge, not from the tree"
 }
-puts "flat_timing: port budgets from [get_full_name [lindex $::outside $reference+1]]"
+puts "flat_timing: port budgets from [get_full_name [lindex $::outside $reference+1]] as at sign-off"
+set own [at_mean_arrival clk]
+puts "flat_timing: the mean arrival here is nearest [get_full_name [lindex $own [lsearch -exact $own -reference_pin]+1]]"
 
 # The arrival query of the port budgets reduces every net with the loads set
 # so far, and a load set after it would be timed wrongly. Reading the SPEF
