@@ -60,9 +60,15 @@ flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(call flat_corner,$(1)).spef
 flat_libs = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow \
               BUILD=$(BUILD) print-$(call flat_corner,$(1))_LIB_FILES | sed 's/^[^:]*: //')
 
-$(FLAT_TABLE_DIR)/%.tsv: $(FLAT_ODB) $(FLAT_SPEFS) flow/flat_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+# The port budgets count from the register that sign-off took in the same
+# mode and corner, as its effective SDC names it.
+flat_effective = $(FLAT_SIGNOFF_DIR)/timing/$(call flat_mode,$(1))/$(call flat_corner,$(1))/effective.sdc
+
+$(FLAT_TABLE_DIR)/%.tsv: $(FLAT_ODB) $(FLAT_SPEFS) $(FLAT_SIGNOFF_DIR)/report.json scripts/budget_reference.py \
+                         flow/flat_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	mkdir -p $(FLAT_TABLE_DIR)
-	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$*) FLAT_SDC=constraints/$(call flat_mode,$*).sdc \
+	reference=$$(python3 scripts/budget_reference.py $(call flat_effective,$*)) || exit 1; \
+	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$*) FLAT_SDC=constraints/$(call flat_mode,$*).sdc FLAT_REFERENCE_PIN="$$reference" \
 	  FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$*)" FLAT_TABLE=$@.tmp \
 	  $(if $(filter func,$(call flat_mode,$*)),FLAT_SRAM_TABLE=$(FLAT_TABLE_DIR)/$*.sram.tsv) \
 	  $(LAYPNR) -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(FLAT_TABLE_DIR)/$*.log 2>&1 \
@@ -75,12 +81,20 @@ flat-timing: $(FLAT_TABLES) scripts/flat_timing.py
 	cat $(FLAT_TABLE_DIR)/flat_timing.txt
 
 # The comparison must fail on a setup slack moved by 50 ps, on a table cut
-# short, on a table left out and on a sign-off folder without its report.
+# short, on a table left out and on a sign-off folder without its report. The
+# reference pin must not be taken from an SDC whose delays name no pin or two.
 FLAT_BAD_DIR = $(FLAT_DIR)/tests
 FLAT_KEPT = $(filter-out $(FLAT_TABLE_DIR)/func_SS.tsv,$(FLAT_TABLES))
 
-flat-timing-bad: $(FLAT_TABLES) scripts/flat_timing.py tests/cases/flat_timing_shift.awk
+flat-timing-bad: $(FLAT_TABLES) scripts/flat_timing.py scripts/budget_reference.py tests/cases/flat_timing_shift.awk \
+                 tests/cases/budget_reference_edge.awk tests/cases/budget_reference_two.awk
 	mkdir -p $(FLAT_BAD_DIR)
+	awk -f tests/cases/budget_reference_edge.awk $(call flat_effective,func_SS) > $(FLAT_BAD_DIR)/edge.sdc
+	python3 scripts/budget_reference.py $(FLAT_BAD_DIR)/edge.sdc > $(FLAT_BAD_DIR)/edge.log 2>&1; \
+	  test $$? -eq 1 && grep "budget_reference: 1 of [0-9]* port delays in .* have no reference pin" $(FLAT_BAD_DIR)/edge.log
+	awk -f tests/cases/budget_reference_two.awk $(call flat_effective,func_SS) > $(FLAT_BAD_DIR)/two.sdc
+	python3 scripts/budget_reference.py $(FLAT_BAD_DIR)/two.sdc > $(FLAT_BAD_DIR)/two.log 2>&1; \
+	  test $$? -eq 1 && grep "budget_reference: .* names 2 reference pins, expected 1" $(FLAT_BAD_DIR)/two.log
 	awk -f tests/cases/flat_timing_shift.awk $(FLAT_TABLE_DIR)/func_SS.tsv > $(FLAT_BAD_DIR)/func_SS.tsv
 	python3 scripts/flat_timing.py $(FLAT_KEPT) $(FLAT_BAD_DIR)/func_SS.tsv --signoff $(FLAT_SIGNOFF_DIR) \
 	  > $(FLAT_BAD_DIR)/shifted.log 2>&1; \
