@@ -42,9 +42,9 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-# Several registers lie within a picosecond of the mean arrival, and their
-# early arrivals differ by up to 3 ps, so two timers can pick different ones.
-# A cross-check of sign-off's timing names sign-off's pin in
+# Two timers can pick different registers as nearest the mean arrival, and
+# such registers can lie some picoseconds apart in early arrival. A
+# cross-check of sign-off's timing names sign-off's pin in
 # ::budget_reference_pin to count from the same register.
 if {[info exists ::budget_reference_pin]} {
   set reference [get_pins -quiet $::budget_reference_pin]
