@@ -1286,6 +1286,55 @@ module gelada_tmu_tb;
     cycles(2000);
     traffic(0);
     wait_idle();
+
+    late_repeats();
+  endtask
+
+  // REPEATS AFTER THE ATTACH WINDOW
+  // A quad is issued right behind a quad with a bank conflict, so that the
+  // conflict stalls the pipeline while the first quad's RRB entry is open. A
+  // repeat from another port then arrives 10 to 17 cycles later, when the
+  // entry has closed and the original may already have been delivered, and
+  // must take a lookup of its own. Every case starts from a reset and issues
+  // 0 to 3 more lookups first, so that the original uses each RRB entry in
+  // turn. Quads sent after the repeat reuse the freed lookup ids.
+  task automatic late_repeats();
+    int xs [4];
+    int ys [4];
+    set_ready(READY_ALWAYS);
+    l1_timing(4, 12, 0, 0, 0, 100);
+    for (int gap = 10; gap < 18; gap++) begin
+      for (int fillers = 0; fillers < 4; fillers++) begin
+        int salt;
+        packet_t original;
+        salt = 4 * (gap - 10) + fillers;
+        apply_reset(4);
+        send(0, write_packet(2, make_desc(fresh_base(), 7, 7, 0, 0)));
+        send(0, quad_at(2, 5, 5, 500 + salt));
+        wait_idle(8);
+        for (int j = 0; j < fillers; j++) begin
+          send(j, quad_at(2, 5, 5, 540 + j));
+          wait_idle(8);
+        end
+
+        // conflict in pass 0 or in pass 1, all texels in tile (1, 1)
+        if (gap % 2 == 0) begin
+          xs = '{4, 4, 5, 5};
+          ys = '{4, 6, 4, 4};
+        end else begin
+          xs = '{5, 5, 4, 4};
+          ys = '{4, 4, 4, 6};
+        end
+        original = quad_at(2, 5, 5, 550 + salt);
+        send(0, quad_pixels(2, xs, ys, salt));
+        send(1, delayed(original, 2));
+        send(2, delayed(original, gap));
+        send(3, delayed(quad_at(2, 5, 5, 590 + salt), gap + 2));
+        send(3, quad_at(2, 5, 4, salt));
+        send(3, quad_at(2, 4, 5, salt));
+        wait_idle(8);
+      end
+    end
   endtask
 
   // PENDING BUFFER AND INSTALLS
