@@ -262,7 +262,10 @@ bench must keep compiling there too.
        same-cycle check). 40 repeats on the same port one cycle later and on
        the other ports one to three cycles later. R1: random traffic with 45%
        repeats and 60% same-cycle pairs under single-cycle ready drops on every
-       port. R7: the same traffic with parity readies
+       port. R7: the same traffic with parity readies. Then 32 late repeats,
+       each from a reset: a quad issued one slot behind a quad with a bank
+       conflict, and its repeat from another port 10 to 17 cycles later,
+       after 0 to 3 other lookups so that the quad uses every RRB entry
    * - ``+test=pending``
      - R2: 3 to 9 misses on one line of set S fill the pending buffer, and a
        lookup with far-apart pixels hits both ways of S and misses two more
@@ -299,6 +302,9 @@ bench must keep compiling there too.
      - the same from a random start state: the simulator fills every register
        of the block at random before the power-on reset (``random-start`` in
        ``BENCH_RUNS``, ``tools/sim.mk``)
+
+The eleven runs of the sign-off take about 2.5 s together in Verilator, well
+inside the 40 s that the sign-off allows for all of them.
 
 Figures
 -------
@@ -349,6 +355,8 @@ Not covered
   sweep to meet the condition for every ``PendDepth``.
 - Inputs before the first reset. Every run holds ``rst_n`` low from time 0,
   as at power-on.
+- Mutants 0, 93, 95, 100 and 107 of the sign-off draw, which change no port
+  behaviour that the interface specification fixes (see Mutant survivors).
 
 Known misses
 ------------
@@ -365,3 +373,135 @@ shaped the bench.
   time, so repeats took lookups of their own (1.26 and 2.52 cycles). The
   workload's figures depend on that state, so the run is repeated over seeds
   when the arbiter changes.
+
+Mutant survivors
+----------------
+
+The last sign-off run caught 29 of the 30 mutants of the whole draw and 15 of
+the 20 in control logic, and left six survivors. We added one case, which
+catches mutant 94, and argue below that the other five change nothing that
+the interface specification fixes at the ports. Numbers and places are those
+of the sign-off draw. Cycles count from the accepting handshake as in the hit
+schedule, and an open edge is one with ``stall_q`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 27 10 36
+
+   * - mutant
+     - place
+     - change
+     - verdict
+     - reason or killing test
+   * - 0
+     - ``tmu_bank.sv:271``, ``word_en``
+     - the word registers of the even pixel of a pass load in every
+       first-read cycle
+     - survivor
+     - the extra loads are of words that no filter lane reads
+   * - 93
+     - ``tmu_arb.sv:262``, ``pick_onehot``
+     - lookup id 5 is never picked
+     - survivor
+     - at most 11 of the 16 ids are ever taken
+   * - 94
+     - ``tmu_arb.sv:316``, ``rrb_age_q[10]``
+     - bit 1 of the age of RRB entry 3 reads inverted
+     - killed
+     - late repeats in ``merges``: ``BENCH FAIL cycle 9815: ret2 tag 167
+       (accepted in cycle 9796, desc 2): expected b4495c9d...,
+       seen ce5c8c18...``, 3 errors
+   * - 95
+     - ``tmu_addr.sv:273``, ``u_ag2_icg.en``
+     - the AG2 registers load at every edge
+     - survivor
+     - the extra loads repeat the slot's values or fill an empty slot
+   * - 100
+     - ``tmu_tag.sv:209``, ``hold_q``
+     - one phase-0 tag hold register also loads the tag read in phase 1
+     - survivor
+     - the overwritten value is never compared
+   * - 107
+     - ``tmu_addr.sv:99``, ``active``
+     - AG2 counts as active in every cycle
+     - survivor
+     - only the cycles of later results move, by install stalls that the
+       specification allows
+
+Mutant 0. The pass 0 words load at the end of cycle 8 (``first0_q``) and the
+pass 1 words at the end of cycle 9 (``first1_q``). The mutant also loads the
+even pixel's word of a bank that this pixel does not need, and all its words
+when the lookup misses. The crossbar takes each texel from bank
+{y[0], x[1]} of that texel, and the need bits are formed from the same bits,
+so a selected word is always a needed one. A missed lookup never enables FH,
+and the next lookup loads every word it needs before its own FH edge. For a
+split sub-lookup the even pixel may not be its pixel, and RET then takes that
+pixel from the assembly register. The lanes read the previous slot's pass 0
+words at the edge that starts cycle 8 and its pass 1 words at the end of
+cycle 8, both before any load of this slot.
+
+Mutant 93. A lookup takes its id at the issue edge (end of cycle 1), RET
+consumes it at the end of cycle 12, and the id is free again in cycle 13. ARB
+issues at most every second cycle and the stall freezes ARB to RET together,
+so at most 6 lookups hold ids in the pipeline and 4 more (``PendDepth``) in
+pending entries. A launch carries its entry's id in a slot that holds no other
+result. With the pre-picked ``next_id_q`` that makes 11 ids, and the mutant
+still offers 15. A free id is therefore always found, and an id is only a name
+inside the block. A probe bound into the arbiter, outside the bench, saw at
+most 10 ids in use besides ``next_id_q`` over all eleven runs.
+
+Mutant 94 (killed). The register holds through its own output, so the
+inverted bit is also written back in every stalled cycle. Without a stall the
+age reads 2, 1, 0, 3, 6, 5 and the entry still closes after 6 open cycles. A
+stall while it reads 6 or 5 sends the age round again and keeps the entry
+open for 6 more open cycles. A stall at any other value moves the close by 2
+cycles either way. The runs before this case met such windows, but no repeat
+attached late enough to lose its result. A repeat that attaches in the last
+cycles of a stretched window writes the requester table at or after the edge
+at which RET consumes the original (end of cycle 13 with one stall). The
+table entry then outlives the lookup, and the next lookup with that id is also
+delivered to the repeat's port with the repeat's tag. The late repeats of
+``merges`` build this case for every RRB entry, and the scoreboard reports
+the wrong data.
+
+Mutant 95. The AG1 registers change only at open phase-1 edges, and
+``sub_q`` and ``sub_active_q`` only at slot ends. A load at a stalled edge or
+at the open phase-1 edge therefore writes the values loaded at the slot's
+phase-0 edge again, and TCMP samples the registers at that same phase-1 edge.
+A load in a slot with no lookup leaves ``valid_q`` at 0, so no phase-1 tag
+read is made and TCMP holds no lookup. Every use of the TCMP fields (need
+bits, miss, stall causes, miss table, pending entry, MRU and victim
+protection) is gated by ``tcmp_valid_q``, and a launch in that slot takes its
+fields from the launch register.
+
+Mutant 100. A phase-1 tag read is made only at the open edge that ends AG2
+phase 1 (cycle 5). Its data reach the hold registers at the end of cycle 6,
+the lookup's first TCMP phase-0 cycle. In that cycle lines 0 and 1 are
+compared with the old hold values, which came from the read at the end of
+cycle 4, and ``known01_q`` keeps the result from the same edge on. The next
+lookup reads lines 0 and 1 at a phase-0 edge no earlier than that edge, and
+its hold is loaded one edge later, before its own compare. Install forwarding
+into the hold has priority in both designs.
+
+Mutant 107. In every open phase-0 cycle the tags are read and the AG2
+registers load, also with AG1 empty. ``valid_q`` still comes from the real
+lookup, so these reads and loads feed nothing, for the reasons given for 95
+and 100. The other effect is on the install sequencer, which takes
+``tag_rd`` as the tag use of an install's second cycle when that cycle is in
+phase 1. An install whose first cycle is an open phase-0 cycle, with AG1
+empty and the banks free, now takes its second cycle by the stall, and every
+later cycle of the block moves by one. The specification lets the sequencer
+take an install's cycles by the stall (the miss pipeline model leaves the
+choice free), and the RTL already does so for every install whose second
+cycle falls in phase 0. The quads that move share the block with the fill or
+with other quads, so the uncontended latency limit does not cover them. Every
+quad still gets its own correct result, the fill link rules hold, and every
+run passes with the mutant.
+
+We also compared two copies of the sign-off's mutated netlist, one with the
+mutant and one without, output by output in every cycle of all eleven runs,
+outside the bench. Mutants 0, 93, 95 and 100 gave identical outputs in every
+cycle, also ``retN_data`` and ``retN_tag`` while ``retN_valid`` is low.
+Mutant 107 first differed in every run by a result or a fill request one
+cycle earlier or later, and 94 differed in five runs (``merges``,
+``descriptors``, ``reset`` and both random runs).
