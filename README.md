@@ -96,7 +96,9 @@ Release 1.0 is commit 2954fcb. Every build input of the block is as
 at that commit. The commits after it change documents and run records, add
 one bad-input case to the cluster trial, which is outside the build, and
 name the equivalence folders in the Makefile through a variable, with the
-same folders as before.
+same folders as before. The testbench's merges run also sends late repeats,
+which catch mutant 94 of the sign-off draw, and the verification notes argue
+the other five survivors. Sign-off has not been run on that bench yet.
 
 - `make signoff` in a clean clone at 2954fcb (build folder empty,
   8 threads) took 94 minutes. The
