@@ -264,7 +264,7 @@ bench must keep compiling there too.
        repeats and 60% same-cycle pairs under single-cycle ready drops on every
        port. R7: the same traffic with parity readies. Then 32 late repeats,
        each from a reset: a quad issued one slot behind a quad with a bank
-       conflict, and its repeat from another port 10 to 17 cycles later,
+       conflict, and its repeat from another port 8 to 15 cycles later,
        after 0 to 3 other lookups so that the quad uses every RRB entry
    * - ``+test=pending``
      - R2: 3 to 9 misses on one line of set S fill the pending buffer, and a

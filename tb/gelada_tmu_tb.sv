@@ -1291,13 +1291,13 @@ module gelada_tmu_tb;
   endtask
 
   // REPEATS AFTER THE ATTACH WINDOW
-  // A quad is issued right behind a quad with a bank conflict, so that the
-  // conflict stalls the pipeline while the first quad's RRB entry is open. A
-  // repeat from another port then arrives 10 to 17 cycles later, when the
-  // entry has closed and the original may already have been delivered, and
-  // must take a lookup of its own. Every case starts from a reset and issues
-  // 0 to 3 more lookups first, so that the original uses each RRB entry in
-  // turn. Quads sent after the repeat reuse the freed lookup ids.
+  // The original quad is issued one slot behind a quad with a bank conflict,
+  // whose stall falls while the original's RRB entry is open. A repeat from
+  // another port arrives 8 to 15 cycles after the original, when the entry
+  // has closed and the original may already have been delivered, and must
+  // take a lookup of its own. Every case starts from a reset and issues 0 to 3
+  // more lookups first, so that the original uses each RRB entry in turn.
+  // Quads sent after the repeat reuse the freed lookup ids.
   task automatic late_repeats();
     int xs [4];
     int ys [4];
