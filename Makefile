@@ -99,8 +99,8 @@ clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
 	  test $$? -eq 2 && grep "cannot check .*no such file" $(BUILD)/tests/missing_clock_table.log
 
 # SIGN-OFF
-# The full run's other checks take about 35 minutes and 36 GB, and its audit
-# some 3.3 hours a mode on one thread each: run nothing else beside it.
+# The full run takes about 80 minutes and 36 GB, most of it in the audit,
+# which ends at its 60-minute time-out: run nothing else beside it.
 # The own checks run on the repaired layout first, and every step runs even
 # when an earlier one fails; the target fails at the end if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full

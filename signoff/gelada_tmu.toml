@@ -1,12 +1,11 @@
 include = "signoff/gelada_tmu.limits.toml"
 design = "design.json"
-# The audit traces each of the 1,381 input ports besides clk twice (before and
-# after the exceptions), one timer search a port, in one session a mode. On
-# the release 1.0 layout a search from an input took 3.9 to 5.5 s in a
-# one-thread session, and 4.3 s an input within a make signoff at a load of 2:
-# some 2,762 searches, about 3.3 h a mode. patience = 6 gives the audit a 6 h
-# time-out, about 1.5 times that need, and multiplies every other time-out too.
-patience = 6
+# The audit traces each of the 2,263 ports in turn, twice (before and after
+# the exceptions), in one session a mode. On a quiet machine it took 3 h 36 min
+# a mode for the first pass, 9 s an input, so a mode needs about 7.3 h and a
+# whole run about 8 h. The time-out stays at 60 min, so that make signoff ends
+# in about 95 min, and the four audit-bound checks stay open.
+patience = 1
 
 # The routed layout by default; CI gives its placed one (-D def=...) for the
 # placement check and the outline goal.
