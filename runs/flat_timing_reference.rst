@@ -140,6 +140,11 @@ Result
 
    FLAT TIMING PASS: setup within 10 ps and hold within 2 ps of sign-off in every mode and corner
 
+The same target at commit 7c1a3f7, on the build of the third audit attempt
+(the same routed DEF) and against a sign-off run of the slack check on it,
+gave the same figures and passed, and ``make flat-timing-bad`` passed there
+too.
+
 The func SS setup slack stays 8.0 ps below sign-off's on a path between
 registers (``u_bank`` pass-1 words into the filter), within the 10 ps bar and
 on the pessimistic side. The row ``flat_timing_hold_SS`` is removed.

@@ -14,7 +14,8 @@ stages. It is one flat hard block on ASAP7, closed at 1.0 GHz.
 sign-off command's whole run and SIGNOFF FAIL from its release run: every
 check that can finish passes, and four checks (sdc, exceptions, clocks,
 constrained) cannot, because the command's audit session does not finish on
-a block of this size (see Status).
+a block of this size. A third attempt on a quiet machine, with a 6-hour
+time-out, measured about 7.3 hours a mode (see Status and Since release 1.0).
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ the macros' budget) and the IR drop, which takes the same budgets.
 | setup and hold, shift, 10 ns | 0 ps | setup +6,445.8 ps at SS and more at TT, FF; hold as in func (+9.0 ps at FF) | sign-off |
 | SRAM paths (estimates) | 0 ps | setup at SS +25.9 ps into the tag address, +316.4 ps out of the bank data; hold at FF +21.2 ps in, +169.7 ps out | `make sram-margins` |
 | hold buffers | | 4,320 (805 scan links, 2,335 ports, 1,111 register paths, 69 SRAM inputs) | `make hold-classes`, runs/route_sixth.rst |
-| flat timing of the final netlist against sign-off | within 10 ps setup, 2 ps hold | setup within 8.0 ps; hold within 1.9 ps except SS, 2.7 ps apart (23.1 against 20.5 ps), a listed miss | `make flat-timing` |
+| flat timing of the final netlist against sign-off | within 10 ps setup, 2 ps hold | setup within 8.0 ps, hold within 1.1 ps (SS 20.2 against 20.5 ps), with the port budgets counted from sign-off's reference register; at commit 7c1a3f7 on the third attempt's build (release layout, same DEF) | `make flat-timing`, runs/flat_timing_reference.rst |
 | clock-pin slew | 60 ps | 53.3 ps at SS, 40.5 at TT, 38.6 at FF | `make clock-report` |
 | clock skew at registers, SS / TT / FF | | 31.9 / 25.2 / 22.7 ps | `make clock-report` |
 | port registers from their mean | 30 ps at every corner | at most 18.3 ps (SS) | `make clock-report` |
@@ -52,7 +53,7 @@ the macros' budget) and the IR drop, which takes the same budgets.
 | equivalence | proved | placed and routed netlists equal to the RTL (equivalence step); sign-off's equiv proved, its rtl check proved all but 560 of 53,956 compare points, which rest on random simulation | runs/stall_broadcast.rst |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pin order | all built from the release layout, stamped with commit and layout, with scan arcs in the models; `make views-check` passes | `make views views-check` |
 | cluster trial of the abstract | every pin routed, supply joined, boundary paths met within budget | 2,272 pins routed on M2 to M7 with 0 violations, 38 of 38 supply pins joined, worst boundary setup +434.4 ps (SS), hold +70.7 ps (FF), largest outside share 183.1 of 500 ps | runs/cluster_trial.rst |
-| coverage, mutants | 90% lines and branches | 100% lines, 99.76% branches; 29 of 30 mutants, 15 of 20 in control | sign-off |
+| coverage, mutants | 90% lines and branches | 100% lines, 99.76% branches; 29 of 30 mutants, 16 of 20 in control at 6c49f06 (15 in release 1.0); the five survivors are argued in doc/verification.rst | sign-off |
 
 The goals of the locked limits are judged by sign-off's goals check: the
 bench figures and the outline in CI (the outline on CI's placed layout) and
@@ -77,8 +78,7 @@ Closed:
 - own checks on the final layout: floorplan, clock report with the port
   registers' spread, SLVT share, stall and broadcast nets, hold buffers by
   class, scan shift of all eight chains, SRAM path margins, flat timing
-  against sign-off (with the one listed miss below), and equivalence of the
-  placed and routed netlists;
+  against sign-off, and equivalence of the placed and routed netlists;
 - the hand-off views with their check, and the block's own cluster trial of
   the abstract (`make cluster-trial`, outside CI). The trial is ours: the
   abstract is accepted or not by the cluster owner, in the cluster floorplan.
@@ -87,8 +87,31 @@ Open, as listed in signoff/pending with reason and stand-in:
 
 | row | reason |
 | --- | --- |
-| gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces paths from each of the 2,272 ports in turn and ends at its 60-minute time-out (313 of 2,272 ports in func, 334 in shift on this layout); with patience = 21 it needed some 8 to 9 hours a mode on the fifth layout, more than a session. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions; the clock report stands in for clocks |
-| flat_timing_hold_SS | flat timing reads SS hold 2.7 ps above sign-off on one port path (23.1 against 20.5 ps), over our own 2 ps bar; with sign-off's extraction it is 2.5 ps, so the timers differ; FF hold, the binding corner, agrees within 0.1 ps |
+| gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input. On a quiet machine with a 6-hour time-out its first pass took 3 h 36 min a mode, and its second pass went at the same pace until we stopped it at 4 h 10 min: a mode needs about 7.3 hours (runs/audit_third.rst). The time-out is back at 60 minutes. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions; the clock report stands in for clocks |
+
+## Since release 1.0
+
+Release 1.1 has not been run yet. The commits after release 1.0 change no
+RTL and no layout input that moves the layout: the flow's SDC is the same
+through `constraints/common.sdc`, which only gains a branch that the flat
+timing uses.
+
+- Third attempt at the audit (runs/audit_third.rst): `make signoff` in a
+  clean clone at 50713e7 with `patience = 6`, on a quiet machine, rebuilt
+  the release layout byte for byte. Every other check of the sign-off
+  command passed as in release 1.0, and the audit's first pass took 3 h
+  36 min a mode. We stopped it 31 minutes into its second pass, which it
+  could not have finished within its time-out. The four rows stay open with
+  these figures, and `patience` is back at 1.
+- Flat timing (runs/flat_timing_reference.rst): the 2.7 ps SS hold gap came
+  from the port budgets' reference register, which each timer picks as the
+  register nearest its own mean arrival. The flat timing now counts from
+  sign-off's register and passes; the row `flat_timing_hold_SS` is gone.
+- Mutants (doc/verification.rst, Mutant survivors): the merges run gained
+  late repeats, which catch mutant 94. The other five survivors change
+  nothing that the interface specification fixes at the ports, and are
+  argued cycle by cycle. A sign-off run of the mutants check at 6c49f06
+  caught 29 of 30 mutants and 16 of 20 in control (15 before).
 
 ## Release 1.0
 
@@ -96,9 +119,7 @@ Release 1.0 is commit 2954fcb. Every build input of the block is as
 at that commit. The commits after it change documents and run records, add
 one bad-input case to the cluster trial, which is outside the build, and
 name the equivalence folders in the Makefile through a variable, with the
-same folders as before. The testbench's merges run also sends late repeats,
-which catch mutant 94 of the sign-off draw, and the verification notes argue
-the other five survivors. Sign-off has not been run on that bench yet.
+same folders as before.
 
 - `make signoff` in a clean clone at 2954fcb (build folder empty,
   8 threads) took 94 minutes. The
@@ -156,4 +177,4 @@ views in a cluster outline. `signoff run signoff/gelada_tmu.toml --record
 --out build/signoff/record` renews runs/signoff.csv after a layout changes.
 
 `make ci` passed through `.ci/run` in a clean clone with an empty HOME on
-commit fa3db0f in 13 minutes 3 seconds.
+commit 6c49f06 in 13 minutes 2 seconds.
