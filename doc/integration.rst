@@ -400,14 +400,12 @@ Open items
 The block is not signed off. These items are open, each with its reason.
 
 - Sign-off's ``sdc``, ``exceptions``, ``clocks`` and ``constrained`` checks do
-  not finish: their audit session traces paths from each of the 2,272 ports
-  in turn and ends at its time-out. This is a limit of the sign-off command on
-  a block of this size, and the items stay open. The early sign-off run on
+  not finish: their audit session traces each port twice, one timer search a
+  port, and needs about 7.3 hours a mode on this block, so it ends at its
+  time-out. This is a limit of the sign-off command on a block of this size,
+  and the items stay open. The early sign-off run on
   the routed layout passes ``sdc``, ``constrained`` and ``exceptions``, and
   the clock report stands in for ``clocks``.
-- Flat timing of the final netlist reads SS hold 2.7 ps above sign-off on one
-  port path, over the 2 ps that we allow between the two timers. FF hold, the
-  binding corner, agrees within 0.1 ps.
 - The static drop leaves 0.27% of the 2% rail limit for the cluster grid and
   above (see Supply).
 - The cluster trial clocks the outside registers from an ideal clock, so no
