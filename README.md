@@ -92,9 +92,9 @@ Open, as listed in signoff/pending with reason and stand-in:
 ## Since release 1.0
 
 Release 1.1 has not been run yet. The commits after release 1.0 change no
-RTL and no layout input that moves the layout: the flow's SDC is the same
-through `constraints/common.sdc`, which only gains a branch that the flat
-timing uses.
+RTL. `constraints/common.sdc` gains a branch that only the flat timing takes,
+so the flow should rebuild the same layout, which the next `make signoff`
+will show.
 
 - Third attempt at the audit (runs/audit_third.rst): `make signoff` in a
   clean clone at 50713e7 with `patience = 6`, on a quiet machine, rebuilt
