@@ -98,8 +98,9 @@ will show.
 
 - Third attempt at the audit (runs/audit_third.rst): `make signoff` in a
   clean clone at 50713e7 with `patience = 6`, on a quiet machine, rebuilt
-  the release layout byte for byte. Every other check of the sign-off
-  command passed as in release 1.0, and the audit's first pass took 3 h
+  the release layout byte for byte. The 23 other checks that the sign-off
+  command reached passed as in release 1.0 (goals and record come after the
+  audit and were not reached), and the audit's first pass took 3 h
   36 min a mode. We stopped it 31 minutes into its second pass, which it
   could not have finished within its time-out. The four rows stay open with
   these figures, and `patience` is back at 1.
