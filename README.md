@@ -178,4 +178,4 @@ views in a cluster outline. `signoff run signoff/gelada_tmu.toml --record
 --out build/signoff/record` renews runs/signoff.csv after a layout changes.
 
 `make ci` passed through `.ci/run` in a clean clone with an empty HOME on
-commit 6c49f06 in 13 minutes 2 seconds.
+commit 9d79d0c in 11 minutes 19 seconds; later commits change the README only.
