@@ -12,7 +12,7 @@ Placement
 ---------
 
 The block is closed in orientation R0 only. A mirrored instance would put the
-pass-through input on the east edge and is not covered by our views. The
+pass-through input on the east edge and is not covered by the block's views. The
 abstract closes M1 to M9 over the whole block, so the cluster routes no signal
 and no strap of its own over it. On M9 it joins its supply to the block's
 supply pins and nothing else.

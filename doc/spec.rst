@@ -11,7 +11,7 @@ frozen RTL) and eight SRAM macros, and the same macro is placed in all four
 clusters.
 
 What is seen at the ports is given in the interface specification, and this
-note does not repeat it. Here we fix the clocking, the reset, the pipeline and
+note does not repeat it. This note fixes the clocking, the reset, the pipeline and
 its units, the memories, the stall and miss rules, the floorplan and the
 budgets. The requirements are those of the GELADA-TMU partition hand-off. The
 protocol models check the miss path rules stated below, and the design review
@@ -42,7 +42,7 @@ each held by case analysis on the test inputs.
 
 Every register is a scan flop with no asynchronous set or reset. Clock gates
 are the kit's ``ICGx1_ASAP7_75t_R`` behind the ``tmu_icg`` wrapper, with ``SE``
-driven by ``test_mode`` so that every gate is open in shift. We use one gate
+driven by ``test_mode`` so that every gate is open in shift. There is one gate
 per stage register group and region, some tens in all. Registers that carry a
 reset, and the port registers, stay on ``clk`` and hold through an enable. The
 return data and tag registers are the exception. Their gate opens for every
@@ -147,8 +147,8 @@ Slots and phase
 
 ``phase_q`` is one bit that toggles at each edge at which ``stall_q`` is low. A
 lookup spends two consecutive unstalled cycles in each of AG2, TCMP, BANK and
-FH, the first of them with ``phase_q`` = 0 at AG2. We call these two-cycle
-positions slots, and a slot's parity alternates from one slot to the next. ARB
+FH, the first of them with ``phase_q`` = 0 at AG2. These two-cycle
+positions are called slots, and a slot's parity alternates from one slot to the next. ARB
 issues a new lookup only in a cycle with ``phase_q`` = 1, so that it reaches AG2
 three cycles later in phase 0. Descriptor writes and attaches pass ARB in either
 phase.
@@ -509,13 +509,13 @@ The central column is 75 um wide, because the tag row does not fit a narrower
 one and the pass-through stages need only 10 um beside the pairs. Below the tag
 row it leaves 75 x 34 um (2,550 um2) for the crossbar and filter lanes. Their
 784 flops and 2,240 product bits in the factored form take about 1,300 um2 by
-our estimate, 51% before timing repair. The first placed run gives the figure.
+this estimate, 51% before timing repair. The first placed run gives the figure.
 
 Pins
 ~~~~
 
 Pins on the north and south edges are on M5, those on the west and east edges
-on M4. Both layers have a 0.048 um pitch, and we place pins at two tracks
+on M4. Both layers have a 0.048 um pitch, and pins stand at two tracks
 (0.096 um).
 
 .. list-table::
@@ -566,7 +566,7 @@ VDD and VSS pairs, 0.288 um wide and 0.096 um apart, on a 5.4 um pitch. With
 spacing, a pair blocks about 12 tracks, and 7.8 pairs cross a bank, so 563
 tracks are left. After the router's 25% layer adjustment, 422 are usable for
 the 288 bits, a spare of 134 tracks (32%). The kit's macro grid, with a 4.32 um
-pitch, would leave 403, so we keep 5.4 um over the bank row. The bus also
+pitch, would leave 403, so the grid keeps 5.4 um over the bank row. The bus also
 crosses the channels and the central column on M6, where it takes 288 of their
 tracks.
 

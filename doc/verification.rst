@@ -179,7 +179,7 @@ skipped, because the order of their updates is not fixed.
 
 The case uses four textures of 8 x 8 tiles whose bases differ only in line
 address bits 28, 29 and 30, so that tile (tx, ty) of each is in set
-8 ty + tx and tags differ in one high bit. We fill both ways of all 64 sets,
+8 ty + tx and tags differ in one high bit. The run fills both ways of all 64 sets,
 then read every line again from quads at tile corners that are moved by one
 tile column, row or both, so that each resident line is read in every slot
 of a lookup and through both tag copies. A 4-cycle reset follows. It empties
@@ -378,8 +378,8 @@ Mutant survivors
 ----------------
 
 The last sign-off run caught 29 of the 30 mutants of the whole draw and 15 of
-the 20 in control logic, and left six survivors. We added one case, which
-catches mutant 94, and argue below that the other five change nothing that
+the 20 in control logic, and left six survivors. One case was added, which
+catches mutant 94, and the text below argues that the other five change nothing that
 the interface specification fixes at the ports. With that case the mutants
 check catches 29 of 30 and 16 of 20 in control, with the same five
 survivors. Numbers and places are those
@@ -500,8 +500,9 @@ with other quads, so the uncontended latency limit does not cover them. Every
 quad still gets its own correct result, the fill link rules hold, and every
 run passes with the mutant.
 
-We also compared two copies of the sign-off's mutated netlist, one with the
-mutant and one without, output by output in every cycle of all eleven runs,
+Two copies of the sign-off's mutated netlist, one with the
+mutant and one without, were also compared output by output in every cycle
+of all eleven runs,
 outside the bench. Mutants 0, 93, 95 and 100 gave identical outputs in every
 cycle, also ``retN_data`` and ``retN_tag`` while ``retN_valid`` is low.
 Mutant 107 first differed in every run by a result or a fill request one

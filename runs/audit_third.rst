@@ -26,8 +26,8 @@ Set-up
 Progress
 --------
 
-The sessions write a line a port to their tables, in blocks. We counted the
-ports of each pass every two minutes. The search order is by port name, so
+The sessions write a line a port to their tables, in blocks. The ports of each
+pass were counted every two minutes. The search order is by port name, so
 the inputs of one bus come together. Of the 2,263 ports traced in each pass,
 1,381 are inputs, and an input takes far longer than an output.
 
@@ -84,7 +84,7 @@ same pace:
      - 224 (181 inputs)
      - 242 (199 inputs)
 
-At 02:07, 4 h 10 min into the audit, we stopped the run. Its second pass
+At 02:07, 4 h 10 min into the audit, the run was stopped. Its second pass
 needed some 3.5 to 3.8 hours more, so it would have met its 6-hour time-out
 at 03:57 with about two thirds of the inputs still to trace, and the whole
 ``make signoff`` would have taken about 6.5 hours without a verdict from

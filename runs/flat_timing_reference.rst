@@ -38,7 +38,7 @@ each by a different amount. At SS the two picks lie 1.3 ps apart in mean
 arrival by sign-off's figures, and 2.9 ps apart in early arrival, which is
 what a hold check counts from.
 
-We timed the SS path alone in one-thread sessions on the release 1.0 build,
+The SS path was timed alone in one-thread sessions on the release 1.0 build,
 changing one input at a time (func mode, SS, slack of the hold path):
 
 .. list-table::

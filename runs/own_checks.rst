@@ -2,10 +2,10 @@ Own checks on the placed database
 =================================
 
 Sign-off measures neither the threshold mix, nor the stall and broadcast
-nets, nor a scan shift through the chains, so we check these ourselves. All
+nets, nor a scan shift through the chains, so the project checks these with its own scripts. All
 figures below were taken on the placed database (``3_place.odb`` and
 ``3_place.def``, 77,497 standard cells and 17,542 scan flops), before the
-clock tree was built. We copied the database aside first, so that all three
+clock tree was built. The database was copied aside first, so that all three
 checks saw the same placement while the flow went on. Clocks are ideal and wires
 are estimated from placement. The stall and broadcast report will be run again
 on the routed database with its SPEF.
@@ -149,7 +149,7 @@ net is missing or the table cannot be read, because sign-off judges slack.
 
 Every net has positive slack at placement without an added stage and without
 staggering the stall. The smallest margin is at the inputs of the stall clones
-(39.4 ps), where ``retN_ready`` arrives. We also ran the report on the routed
+(39.4 ps), where ``retN_ready`` arrives. The report was also run on the routed
 database of the previous flow run, with its SPEF, to try the routed path.
 There the clones 0 and 5 were late at their D inputs (-3.4 ps and -0.3 ps),
 while the nets themselves kept +127.7 ps, and the deepest stall tree had 4

@@ -17,7 +17,7 @@ books it to one class: a scan link (every pin behind it is a scan input, fed
 from a flop), an SRAM input, a port (through the port buffer), or a register
 path.
 
-To find the causes we timed the fifth layout at FF with sign-off's
+To find the causes, the fifth layout was timed at FF with sign-off's
 extraction, in a scratch session of the layout tool, and took each chain's
 delay off its endpoint's slack:
 
@@ -57,7 +57,7 @@ Fixes
 - The ECO's hold repair leaves the ends that meet the margin alone. On the
   sixth layout it found no hold miss and added nothing.
 
-Our first order put each leaf at the mean position of its flops in the old
+The first order put each leaf at the mean position of its flops in the old
 chain. A leaf that lay across the middle of a strip was visited on the way
 up and on the way down, so its mean fell near the top of the strip. The link
 wire rose to 119.9 mm, and the global route ended with one edge over
@@ -197,7 +197,7 @@ Lines from the reports
 Not checked here
 ----------------
 
-- Leakage fell by 3 uW only. We did not split it by cell to find why.
+- Leakage fell by 3 uW only. It was not split by cell to find why.
 - The scratch timing session that split the fifth layout's buffers by
   their slack is not part of the flow. Only ``make hold-classes`` is.
 

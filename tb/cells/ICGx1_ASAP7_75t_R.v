@@ -1,4 +1,4 @@
-// Behavioural model of the kit's integrated clock gate for our own simulations.
+// Behavioural model of the kit's integrated clock gate for the project's own simulations.
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input  ENA;

@@ -87,7 +87,7 @@ Open, as listed in signoff/pending with reason and stand-in:
 
 | row | reason |
 | --- | --- |
-| gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input. On a quiet machine with a 6-hour time-out its first pass took 3 h 36 min a mode, and its second pass went at the same pace until we stopped it at 4 h 10 min: a mode needs about 7.3 hours (runs/audit_third.rst). The time-out is back at 60 minutes. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions; the clock report stands in for clocks |
+| gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input. On a quiet machine with a 6-hour time-out its first pass took 3 h 36 min a mode, and its second pass went at the same pace until the run was stopped at 4 h 10 min: a mode needs about 7.3 hours (runs/audit_third.rst). The time-out is back at 60 minutes. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions; the clock report stands in for clocks |
 
 ## Since release 1.0
 
@@ -101,7 +101,7 @@ will show.
   the release layout byte for byte. The 23 other checks that the sign-off
   command reached passed as in release 1.0 (goals and record come after the
   audit and were not reached), and the audit's first pass took 3 h
-  36 min a mode. We stopped it 31 minutes into its second pass, which it
+  36 min a mode. The run was stopped 31 minutes into its second pass, which it
   could not have finished within its time-out. The four rows stay open with
   these figures, and `patience` is back at 1.
 - Flat timing (runs/flat_timing_reference.rst): the 2.7 ps SS hold gap came
