@@ -107,3 +107,27 @@ flat-timing-bad: $(FLAT_TABLES) scripts/flat_timing.py scripts/budget_reference.
 	  test $$? -eq 1 && grep "cannot check: no flat timing table for func/SS" $(FLAT_BAD_DIR)/left_out.log
 	python3 scripts/flat_timing.py $(FLAT_TABLES) --signoff $(FLAT_BAD_DIR)/no_signoff > $(FLAT_BAD_DIR)/no_report.log 2>&1; \
 	  test $$? -eq 1 && grep "cannot check: .*report.json: no such file" $(FLAT_BAD_DIR)/no_report.log
+
+# SEARCH COST
+# What one search from an input port costs the timer on sign-off's routed
+# database and SS extraction, with and without the CRPR tags, in one thread
+# (flow/search_cost.tcl). A measurement for the record of the port census,
+# not a check: it fails only when the session or its table is incomplete.
+COST_DIR = $(BUILD)/search_cost
+COST_MODES = func shift
+COST_TABLES = $(foreach mode,$(COST_MODES),$(COST_DIR)/$(mode).tsv)
+COST_ROWS = 31
+.PHONY: search-cost
+
+$(COST_DIR)/%.tsv: $(FLAT_SIGNOFF_DIR)/report.json flow/search_cost.tcl constraints/%.sdc constraints/common.sdc
+	mkdir -p $(COST_DIR)
+	COST_ODB=$(FLAT_SIGNOFF_DIR)/layout/final.odb COST_SPEF=$(FLAT_SIGNOFF_DIR)/parasitics/SS.spef \
+	  COST_SDC=constraints/$*.sdc COST_LIBS="$(call flat_libs,$*_SS)" COST_TABLE=$@.tmp \
+	  openroad -no_splash -no_init -threads 1 -exit flow/search_cost.tcl > $(COST_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(COST_DIR)/$*.log; exit 1)
+	grep -q "^search_cost: done" $(COST_DIR)/$*.log || (tail -20 $(COST_DIR)/$*.log; exit 1)
+	test "$$(wc -l < $@.tmp)" -eq $(COST_ROWS) || (echo "search-cost: $@.tmp has not $(COST_ROWS) lines"; exit 1)
+	mv $@.tmp $@
+
+search-cost: $(COST_TABLES)
+	for t in $(COST_TABLES); do echo "== $$t"; cat $$t; done
