@@ -22,7 +22,7 @@ other track of their layer (M5 on the north and south edges, M4 on the west
 and east) and each needs its own track to leave the edge. The block's own
 cluster trial kept 10 um on every side and routed all 2,272 signal pins on
 M2 to M7 without a violation (``make cluster-trial``, runs record
-``cluster_trial.rst``). The trial is ours, and acceptance of the abstract in
+``cluster_trial.rst``). The trial is the project's own, and acceptance of the abstract in
 the cluster floorplan is the cluster owner's.
 
 .. list-table:: Pins by edge

@@ -80,7 +80,7 @@ Closed:
   class, scan shift of all eight chains, SRAM path margins, flat timing
   against sign-off, and equivalence of the placed and routed netlists;
 - the hand-off views with their check, and the block's own cluster trial of
-  the abstract (`make cluster-trial`, outside CI). The trial is ours: the
+  the abstract (`make cluster-trial`, outside CI). The trial is only a stand-in: the
   abstract is accepted or not by the cluster owner, in the cluster floorplan.
 
 Open, as listed in signoff/pending with reason and stand-in:
