@@ -9,9 +9,11 @@ the boundary paths at SS and FF. ``make cluster-trial-bad`` gives it two
 broken abstracts. Neither runs in CI. The trial is the block's own, and the
 abstract is accepted or not by the cluster owner.
 
-The final run below is on the release views, built by ``make signoff`` at
-commit 2954fcb from the routed DEF with sha256 6db27a562f7c… (the sixth
-layout). The first run was on the sixth layout's views as they were before
+The final run below is on the release 1.0 views, built by ``make signoff``
+at commit 2954fcb from the routed DEF with sha256 6db27a562f7c… (the sixth
+layout). The trial ran again on the release 1.1 views (``make signoff`` at
+51c2323, the same DEF) and gave the same figures and CLUSTER TRIAL PASS;
+``make cluster-trial-bad`` passed there too. The first run was on the sixth layout's views as they were before
 the abstract was fixed.
 
 Set-up
