@@ -163,9 +163,24 @@ fields below and returns nothing. Bits of ``reqN_u`` not listed, all of
    * - [43]
      - ``clamp_v``
      - 0 repeat, 1 clamp-to-edge, in y
+   * - [44]
+     - ``no_attach``
+     - 1 stops attaching, 0 allows it; for the whole block, not for the
+       descriptor written (see below)
 
 After reset every descriptor is zero: base 0, a 1 x 1 texture, repeat in both
 directions.
+
+``no_attach`` is a defeature bit. Every descriptor write sets the block's
+attach state from its bit 44, whichever descriptor it writes, and the last
+write to pass arbitration wins. With ``no_attach`` = 1 no recent-request entry
+opens from the next packet that passes arbitration on, so a quad equal to one
+still in flight takes a lookup of its own instead of attaching to it. A write
+with ``no_attach`` = 0 allows attaching again. After reset attaching is
+allowed. Merging of equal heads in one cycle is the same either way. Results
+are the same either way; only their timing and the number of lookups change.
+The hit latency is 13 cycles either way, and the throughput figures of this
+specification are for attaching allowed.
 
 Texture layout
 --------------
@@ -227,8 +242,9 @@ the cache being invisible except in timing.
        own result on its own port, all in the same cycle
    * - a quad equal to one still in flight
      - it may attach to the earlier lookup, unless its port already waits for
-       that lookup, in which case it takes a lookup of its own; either way its
-       result is the one computed from its own arrival
+       that lookup or the last descriptor write set ``no_attach``, in which
+       case it takes a lookup of its own; either way its result is the one
+       computed from its own arrival
    * - a descriptor write between two quads
      - the earlier quad uses the old fields and the later one the new fields,
        also when the later one repeats an earlier quad that is still in flight
