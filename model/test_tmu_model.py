@@ -313,6 +313,45 @@ def test_repeats_and_tag_reuse():
     }
 
 
+def test_no_attach_leaves_results():
+    # Bit 44 only switches attaching, which the model does not represent.
+    word = tmu.descriptor_word(base=0x2_0000_0009, log2_width=5, log2_height=3, clamp_u=True)
+    assert tmu.Descriptor.from_word(word | 1 << 44) == tmu.Descriptor.from_word(word)
+    table = tmu.DescriptorTable()
+    for index in range(8):
+        table.write(index, tmu.descriptor_word(base=index + 1, log2_width=index))
+    before = list(table.entries)
+    table.write(4, word | 1 << 44)
+    assert table[4].word == word
+    assert [table[index] for index in range(8) if index != 4] == before[:4] + before[5:]
+
+    # set, repeat, clear, repeat, from different ports to different descriptors
+    def traffic(no_attach):
+        packets = []
+        for step in range(6):
+            bit = int(no_attach and step % 2 == 0)
+            word = tmu.descriptor_word(base=step + 1) | bit << 44
+            packets.append((10 * step, step % 4, tmu.DescriptorWrite(step % 3, word)))
+            packets.append((10 * step + 1, 0, quad(step % 3, step)))
+            packets.append((10 * step + 3, 1, quad(step % 3, step)))
+        return packets
+
+    expected = {}
+    for step in range(6):
+        for port in (0, 1):
+            expected[port, step, splat((step + 1) * 0x01010101)] = 1
+    assert dict(tmu.expected_results(traffic(False), base_memory())) == expected
+    assert dict(tmu.expected_results(traffic(True), base_memory())) == expected
+
+    board = tmu.PortScoreboard(base_memory())
+    board.accept(2, 3, tmu.DescriptorWrite(6, tmu.descriptor_word(base=7) | 1 << 44))
+    board.accept(3, 0, quad(6, 0x40))
+    board.accept(5, 2, quad(6, 0x41))
+    board.deliver(16, 0, 0x40, splat(0x07070707))
+    board.deliver(18, 2, 0x41, splat(0x07070707))
+    assert board.finish() == []
+
+
 def test_scoreboard_accepts_good_traffic():
     # The port 0 quad arrives ahead of the port 1 write of the same cycle.
     board = tmu.PortScoreboard(base_memory())
