@@ -263,6 +263,31 @@ ARB writes the requester table in ``tmu_ret`` from its output register, and the
 window of 6 cycles keeps the last such write at least 4 cycles ahead of the RET
 read of that id.
 
+Attaching can be switched off by the descriptor-write bit ``no_attach``
+(interface specification, Descriptor fields). ARB keeps it in one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - register
+     - reset
+     - load
+   * - ``no_attach_q`` (``tmu_arb``)
+     - 0
+     - bit 44 of the write head's ``u`` at the edge at which a descriptor write
+       passes ARB (``advance`` and ``write_go``), whichever descriptor it writes
+
+While ``no_attach_q`` is 1, a new lookup opens no RRB entry, and the clock gates
+of the entry keys stay closed. The write that sets the bit has already closed
+every entry, so nothing can attach, and the packet after the write is the first
+one affected. A quad equal to one in flight then takes a lookup of its own.
+Everything else in ARB is unchanged: the RRB pointer still moves on with each
+lookup, equal heads still merge in the same cycle, and lookup ids and
+requester-table writes are taken as before. Results and the 13-cycle hit
+latency are the same with either value. A write with the bit clear lets the
+next lookup open an entry again.
+
 A new lookup needs a free lookup id (16 ids, freed by ``tmu_ret`` when the
 result is delivered) and a free issue slot. The issue slot is held locally,
 without the global stall, for the two-cycle issue rate, for the sub-lookups of
@@ -743,3 +768,10 @@ The RTL is frozen at commit 2d1ffc3, with ``PendDepth`` = 4 and an outline of
 off the enables of the return clock gates, whose clocks arrive 170 to 180 ps
 before the port budget's reference. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
+
+The RTL has changed once after the freeze, at commit COMMIT, in ``tmu_arb``
+only, to add the ``no_attach`` defeature bit (see Arbitration, merge and
+attach). Attaching is safe only while the 6-cycle RRB window keeps the
+requester-table write ahead of RET's read of that id, as argued for mutant 94
+in the verification note (Mutant survivors). No proof covers that argument, so
+a production block carries a bit to switch attaching off.
