@@ -48,7 +48,8 @@
       "+test=addressing",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=no_attach"
     ]
   },
   "spec": "doc/spec.rst",

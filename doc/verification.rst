@@ -137,9 +137,14 @@ Checkers
      - in the residency case, exactly the lines that the bench's copy of the
        tags lacks are requested, each once (see below)
    * - hit latency
-     - every uncontended hit of the latency run and of the residency case
-       returns within the specification's limit of 14 cycles, and a hit
-       behind quads that hold the miss table within 16 cycles
+     - every uncontended hit of the latency run, of the residency case and of
+       the ``no_attach`` run returns within the specification's limit of 14
+       cycles, and a hit behind quads that hold the miss table within 16
+       cycles
+   * - attach state
+     - in the ``no_attach`` run, a repeat that must attach is answered in its
+       original's cycle, and one that must not is answered in a cycle of its
+       own lookup (see Attach defeature)
    * - throughput
      - in every workload window, at most 1.0 cycles per accepted quad and
        2.0 cycles per new quad, with 1% for the ends of the window
@@ -202,6 +207,41 @@ while other quads hold the miss table therefore returns within
 L1 and then offers hits that use one line and four lines. A stall that stays
 up without a lookup that needs it freezes the pipeline until the fills
 return and fails this bound.
+
+Attach defeature
+----------------
+
+A descriptor write sets the block's attach state from its bit 44
+(``no_attach``), whichever descriptor it writes. The bench does not model the
+RRB. It follows a quad and its repeat from another port, taken 1 to 6 cycles
+later, so that the repeat arrives while the original's RRB entry is open and
+can attach. The expected state is that of the last write to arrive, and for
+two writes in one cycle the one on the higher port arrives later. After a
+reset attaching is allowed.
+
+- With attaching allowed, the repeat must be answered in the same cycle as the
+  original.
+- With attaching off, the repeat must be answered in another cycle, and no
+  earlier than 13 cycles after it was taken.
+- Where the block was idle and the quad's lines resident, the cycle is exact.
+  The original is answered 13 cycles after it was taken, and the repeat 13
+  cycles after it was taken for an even gap and 14 for an odd one, because a
+  lookup issues only in phase 1.
+
+A write closes every RRB entry, so a repeat of a quad taken before a write
+takes a lookup of its own whatever the bit. With the bit set, equal heads in
+one cycle must still be answered in one cycle, and a line that a quad and its
+repeat both miss must be requested once. The results of every case go through
+the scoreboard as usual. The writes of the run carry random values in the
+ignored bits 95 to 45.
+
+On the RTL before the bit was added, the run fails in all 31 cases in which
+the bit is set, and in no other, for example ``BENCH FAIL cycle 508:
+no_attach set: repeat on port 2, taken in cycle 496 with a gap of 1, answered
+in cycle 508 (original in cycle 508), expected a lookup of its own answered
+in cycle 510``. ``make no-attach-bad`` runs it on a copy of the RTL in which
+a write never sets ``no_attach_q``, and passes only when the run fails there
+with the same line.
 
 Reset
 -----
@@ -295,6 +335,17 @@ bench must keep compiling there too.
        cycles, with slow fills outstanding and cores offering through the
        reset, so the first packet after it is taken in the first ready cycle
        and misses
+   * - ``+test=no_attach``
+     - 72 repeats 1 to 6 cycles behind their original on another port, each
+       answer held to its cycle (see Attach defeature). They follow the
+       power-on reset, writes with the bit clear and with it set, 24 writes
+       from every port into every descriptor that toggle the bit, some right
+       ahead of the quad, two writes in one cycle or a cycle apart, a write
+       while RRB entries are open, and resets behind writes that set the bit,
+       and some miss. Then 12 groups of equal heads with the bit set, the
+       sixteen cases of the latency run with the bit clear and set, each pair
+       equal and within 14 cycles, and random traffic with 45% repeats, first
+       with the bit set and then with 16 writes that toggle it
    * - ``+test=random +seed=1``, ``+seed=2``
      - 24 phases of random traffic, readies, L1 timing, offer drops and swaps,
        with one 4-cycle reset
@@ -303,7 +354,8 @@ bench must keep compiling there too.
        of the block at random before the power-on reset (``random-start`` in
        ``BENCH_RUNS``, ``tools/sim.mk``)
 
-The eleven runs of the sign-off take about 2.5 s together in Verilator, well
+The twelve runs of the sign-off, the most that it accepts, took 4.8 s
+together in Verilator at the last function check, on a busy machine, well
 inside the 40 s that the sign-off allows for all of them.
 
 Figures
@@ -344,8 +396,9 @@ Not covered
 -----------
 
 - Scan shift and ``test_mode``. Both are held at 0, and ``scan_in`` is random.
-- Which quads share or attach, except in the directed same-cycle groups. The
-  workload figures show the effect of sharing on throughput.
+- Which quads share or attach, except in the directed same-cycle groups and
+  the repeats of the ``no_attach`` run. The workload figures show the effect
+  of sharing on throughput, with attaching allowed.
 - A repeated line request after its response may have left the fill buffer,
   outside the directed cases.
 - The order in which the arbiter takes a lone head and equal pairs, except

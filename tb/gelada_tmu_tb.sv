@@ -1831,6 +1831,386 @@ module gelada_tmu_tb;
     wait_idle();
   endtask
 
+  // ATTACH DEFEATURE
+  localparam int HitLatency = 13;    // uncontended hit, counted from the accepting cycle
+
+  longint follow_accepted [4];
+  longint follow_delivered [4];
+  int     repeats_attached;
+  int     repeats_alone;
+
+  // Bit 44 of a write sets the block's attach state. The bits above it are
+  // ignored, so they carry noise.
+  function automatic packet_t attach_write(int index, desc_t d, bit no_attach);
+    packet_t p;
+    bit [31:0] noise_high;
+    bit [31:0] noise_low;
+    p = write_packet(index, d);
+    noise_high = rng.word();
+    noise_low = rng.word();
+    p.u[95:45] = {noise_high, noise_low[18:0]};
+    p.u[44] = no_attach;
+    return p;
+  endfunction
+
+  // Accepting and delivery cycles of the next quad taken on each port of the
+  // mask. These ports must have no quad outstanding.
+  task automatic follow(int mask, int limit = 600);
+    bit [7:0] tag [4];
+    bit       seen [4];
+    int       left;
+    left = 0;
+    for (int p = 0; p < 4; p++) begin
+      follow_accepted[p] = -1;
+      follow_delivered[p] = -1;
+      seen[p] = 0;
+      tag[p] = 0;
+      if (mask & (1 << p)) begin
+        left++;
+        if (core[p].outstanding() != 0) begin
+          fail($sformatf("port %0d still waits for %0d results before a followed quad", p,
+                         core[p].outstanding()));
+        end
+      end
+    end
+    for (int t = 0; t < limit && left > 0; t++) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if ((mask & (1 << p)) == 0 || follow_delivered[p] >= 0) begin
+          continue;
+        end
+        if (!seen[p]) begin
+          foreach (board.live_list[i]) begin
+            if (board.live_list[i] / 256 == p) begin
+              seen[p] = 1;
+              tag[p] = 8'(board.live_list[i] % 256);
+              follow_accepted[p] = board.accepted_at[p][tag[p]];
+            end
+          end
+        end
+        if (seen[p] && !board.live[p][tag[p]]) begin
+          follow_delivered[p] = cycle;
+          left--;
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if ((mask & (1 << p)) != 0 && follow_delivered[p] < 0) begin
+        fail($sformatf("followed quad on port %0d %s within %0d cycles", p,
+                       seen[p] ? "not answered" : "not taken", limit));
+      end
+    end
+  endtask
+
+  // An attached repeat is answered in the original's cycle. A repeat with a
+  // lookup of its own is answered no earlier than its own hit latency. On an
+  // otherwise idle block it is answered exactly then, one cycle later for an
+  // odd gap, because a lookup issues only in phase 1.
+  function automatic void judge_repeat(int first, int second, bit attach_expected, bit exact, string what);
+    longint gap;
+    longint own;
+    longint seen;
+    if (follow_delivered[first] < 0 || follow_delivered[second] < 0) begin
+      return;
+    end
+    gap = follow_accepted[second] - follow_accepted[first];
+    seen = follow_delivered[second];
+    own = follow_accepted[second] + HitLatency + (exact ? gap % 2 : 0);
+    if (attach_expected) begin
+      repeats_attached++;
+    end else begin
+      repeats_alone++;
+    end
+    if (gap < 1) begin
+      fail($sformatf("%s: repeat on port %0d taken %0d cycles after the original on port %0d", what, second,
+                     gap, first));
+      return;
+    end
+    if (exact && follow_delivered[first] != follow_accepted[first] + HitLatency) begin
+      fail($sformatf("%s: original on port %0d, an uncontended hit, took %0d cycles, expected %0d", what, first,
+                     follow_delivered[first] - follow_accepted[first], HitLatency));
+    end
+    if (attach_expected && seen != follow_delivered[first]) begin
+      fail($sformatf("%s: repeat on port %0d, taken in cycle %0d with a gap of %0d, answered in cycle %0d, expected to attach and be answered with the original in cycle %0d",
+                     what, second, follow_accepted[second], gap, seen, follow_delivered[first]));
+    end
+    if (!attach_expected && (seen == follow_delivered[first] || (exact ? seen != own : seen < own))) begin
+      fail($sformatf("%s: repeat on port %0d, taken in cycle %0d with a gap of %0d, answered in cycle %0d (original in cycle %0d), expected a lookup of its own answered %s cycle %0d",
+                     what, second, follow_accepted[second], gap, seen, follow_delivered[first],
+                     exact ? "in" : "from", own));
+    end
+  endfunction
+
+  // A quad on port first, lead cycles from now, and its repeat on port
+  // second, gap cycles after it. An exact case first makes the quad's lines
+  // resident and starts from an idle block.
+  task automatic repeat_case(int index, int x, int y, int salt, int first, int second, int lead, int gap,
+                             bit attach_expected, bit exact, string what);
+    packet_t q;
+    q = quad_at(index, x, y, salt);
+    if (exact) begin
+      send(first, quad_at(index, x, y, salt + 1));
+      wait_idle(8);
+    end
+    send(first, delayed(q, lead));
+    send(second, delayed(q, lead + gap));
+    follow((1 << first) | (1 << second));
+    judge_repeat(first, second, attach_expected, exact, what);
+    wait_idle(8);
+  endtask
+
+  task automatic test_no_attach();
+    int            latency [2];
+    int            worst [2];
+    longint        groups_before;
+    int            merge_masks [12];
+    start_run();
+    repeats_attached = 0;
+    repeats_alone = 0;
+
+    // reset value, every descriptor still zero
+    repeat_case(0, 3, 3, 1, 0, 2, 0, 3, 1, 1, "after the power-on reset");
+
+    // writes with the bit clear, then one with it set
+    send(0, attach_write(0, make_desc(fresh_base(), 6, 6, 0, 0), 0));
+    send(1, attach_write(1, make_desc(fresh_base(), 6, 6, 1, 1), 0));
+    wait_idle(8);
+    for (int gap = 1; gap <= 6; gap++) begin
+      repeat_case(0, 4 * gap + 1, 5, 10 + gap, gap % 4, (gap + 1) % 4, 0, gap, 1, 1, "no_attach clear");
+    end
+    send(2, attach_write(1, shadow[1], 1));
+    wait_idle(8);
+    for (int gap = 1; gap <= 6; gap++) begin
+      repeat_case(1, 5, 4 * gap + 1, 20 + gap, (gap + 2) % 4, (gap + 1) % 4, 0, gap, 0, 1, "no_attach set");
+    end
+
+    // bit toggled between quads, from every port, into every descriptor
+    for (int i = 0; i < 24; i++) begin
+      bit    no_attach;
+      int    writer;
+      int    target;
+      int    first;
+      int    second;
+      int    gap;
+      desc_t fields;
+      no_attach = i % 2 == 0;
+      writer = (i / 2) % 4;
+      target = (3 * i + 1) % 8;
+      first = (writer + 1 + i % 3) % 4;
+      second = (first + 1 + (i / 3) % 3) % 4;
+      gap = 1 + (5 * i) % 6;
+      fields = target < 2 ? shadow[target] : random_desc();
+      send(writer, attach_write(target, fields, no_attach));
+      if (i % 3 == 2) begin
+        // quad right behind the write
+        repeat_case(i % 2, 4 * (i % 4) + 1, 4 * ((i / 4) % 4) + 1, 100 + i, first, second, 1, gap, !no_attach, 0,
+                    $sformatf("toggle %0d, quad right behind the write", i));
+      end else begin
+        wait_idle(8);
+        repeat_case(i % 2, 4 * (i % 4) + 1, 4 * ((i / 4) % 4) + 1, 100 + i, first, second, 0, gap, !no_attach, 1,
+                    $sformatf("toggle %0d", i));
+      end
+    end
+
+    // two writes in one cycle or a cycle apart, the later arrival wins
+    for (int i = 0; i < 8; i++) begin
+      int pa;
+      int pb;
+      bit ba;
+      bit winner;
+      pa = i % 4;
+      pb = (pa + 1 + i % 3) % 4;
+      ba = i % 2 == 0;
+      send(pa, attach_write(2 + i % 6, random_desc(), ba));
+      if (i < 4) begin
+        send(pb, attach_write(i % 2 == 0 ? 2 + i % 6 : 2 + (i + 3) % 6, random_desc(), !ba));
+        winner = pb > pa ? !ba : ba;
+      end else begin
+        send(pb, delayed(attach_write(i % 2 == 0 ? 2 + i % 6 : 2 + (i + 3) % 6, random_desc(), !ba), 1));
+        winner = !ba;
+      end
+      wait_idle(8);
+      repeat_case(0, 4 * (i % 4) + 1, 9, 200 + i, (pb + 1) % 4, (pb + 2) % 4, 0, 2 + i % 5, !winner, 1,
+                  $sformatf("two writes %s, ports %0d and %0d", i < 4 ? "in one cycle" : "a cycle apart", pa, pb));
+    end
+
+    // a write while quads are in flight and RRB entries open, then a new
+    // quad and its late repeat
+    for (int i = 0; i < 8; i++) begin
+      bit      no_attach;
+      int      target;
+      int      gap;
+      int      x;
+      desc_t   fields;
+      packet_t first_quad;
+      packet_t second_quad;
+      no_attach = i % 2 == 0;
+      target = (i / 2) % 2 == 0 ? 0 : 2 + i % 6;
+      fields = target == 0 ? shadow[0] : random_desc();
+      gap = 2 + i % 5;
+      x = 4 * (i % 4) + 1;
+      first_quad = quad_at(0, x, 9, 300 + i);
+      second_quad = quad_at(0, x, 13, 320 + i);
+      send(0, quad_at(0, x, 9, 340 + i));
+      send(3, quad_at(0, x, 13, 360 + i));
+      wait_idle(8);
+      send(0, first_quad);
+      send(1, delayed(attach_write(target, fields, no_attach), 2));
+      send(2, delayed(first_quad, 3));
+      send(3, delayed(second_quad, 6));
+      send(1, delayed(second_quad, gap + 3));
+      follow(4'b1111);
+      judge_repeat(0, 2, 0, 0, $sformatf("in-flight write %0d, repeat of a quad taken before it", i));
+      judge_repeat(3, 1, !no_attach, 0, $sformatf("in-flight write %0d, new quad and its repeat", i));
+      wait_idle(8);
+    end
+
+    // equal heads in one cycle still merge with attaching off
+    send(2, attach_write(3, random_desc(), 1));
+    wait_idle(8);
+    merge_masks = '{3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 15};
+    groups_before = board.groups_closed;
+    board.strict_merge = 1;
+    for (int i = 0; i < 12; i++) begin
+      packet_t q;
+      longint  answer;
+      q = quad_random(0, 0, 14, 400 + i);
+      for (int p = 0; p < 4; p++) begin
+        if (merge_masks[i] & (1 << p)) begin
+          send(p, q);
+        end
+      end
+      follow(merge_masks[i]);
+      answer = -1;
+      for (int p = 0; p < 4; p++) begin
+        if ((merge_masks[i] & (1 << p)) == 0) begin
+          continue;
+        end
+        if (answer < 0) begin
+          answer = follow_delivered[p];
+        end else if (follow_delivered[p] != answer) begin
+          fail($sformatf("equal heads with no_attach set, mask %b: port %0d answered in cycle %0d, another in cycle %0d",
+                         merge_masks[i][3:0], p, follow_delivered[p], answer));
+        end
+      end
+      wait_idle(8);
+    end
+    board.strict_merge = 0;
+    if (board.groups_closed - groups_before != 12) begin
+      fail($sformatf("%0d of 12 same-cycle groups formed with no_attach set", board.groups_closed - groups_before));
+    end
+
+    // misses: the repeat waits for the line requested for the original
+    for (int i = 0; i < 8; i++) begin
+      bit        no_attach;
+      bit [33:0] line;
+      int        first;
+      int        second;
+      no_attach = i < 4;
+      send(i % 4, attach_write(6, make_desc(fresh_base(), 6, 6, 0, 0), no_attach));
+      wait_idle(8);
+      line = line_of(6, 5, 5);
+      l1.unwatch();
+      void'(l1.watch(line));
+      l1_timing(20 + i, 20 + i, 0, 0, 0, 100);
+      first = (i + 1) % 4;
+      second = (i + 2 + i / 4) % 4;
+      repeat_case(6, 5, 5, 500 + i, first, second, 0, 1 + (3 * i) % 6, !no_attach, 0,
+                  $sformatf("miss %0d", i));
+      expect_requests(line, 1, $sformatf("miss %0d, line of a quad and its repeat", i));
+    end
+    l1.unwatch();
+    l1_timing(4, 12, 0, 0, 0, 100);
+
+    // hit latency with attaching on and off
+    send(0, attach_write(2, make_desc(fresh_base(), 6, 6, 0, 0), 0));
+    wait_idle();
+    worst = '{-1, -1};
+    for (int corner = 0; corner < 2; corner++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int shift = 0; shift < 2; shift++) begin
+          int    x;
+          int    y;
+          string where;
+          x = corner ? 8 * p + 3 : 8 * p + 1;
+          y = corner ? 7 : 5;
+          where = corner ? "tile corner" : "mid-tile";
+          for (int state = 0; state < 2; state++) begin
+            send((p + 1) % 4, attach_write(3, shadow[3], state));
+            wait_idle(8);
+            send(p, quad_at(2, x, y, 1 + 2 * shift + 4 * state));
+            wait_idle(30);
+            board.last_latency = -1;
+            send(p, delayed(quad_at(2, x, y, 2 + 2 * shift + 4 * state), shift));
+            wait_idle(30);
+            latency[state] = board.last_latency;
+            if (latency[state] < 0) begin
+              fail("no latency measured");
+              continue;
+            end
+            $display("BENCH no_attach %0d latency port %0d %s, offered %0d cycles after idle: %0d cycles", state, p,
+                     where, shift, latency[state]);
+            if (latency[state] > HitLatencyLimit) begin
+              fail($sformatf("uncontended hit on port %0d (%s, no_attach %0d) took %0d cycles, limit %0d", p,
+                             where, state, latency[state], HitLatencyLimit));
+            end
+            if (latency[state] > worst[state]) begin
+              worst[state] = latency[state];
+            end
+          end
+          if (latency[0] != latency[1]) begin
+            fail($sformatf("hit on port %0d (%s, offered %0d cycles after idle) took %0d cycles with attaching on and %0d with it off",
+                           p, where, shift, latency[0], latency[1]));
+          end
+        end
+      end
+    end
+    $display("BENCH no_attach hit latency: worst %0d cycles with attaching on, %0d with it off", worst[0], worst[1]);
+
+    // random traffic with attaching off, then with the bit toggled
+    for (int d = 0; d < 4; d++) begin
+      send(d, attach_write(d, random_desc(), d == 3));
+    end
+    wait_idle();
+    gen_desc_count = 4;
+    gen_window = 12;
+    gen_write_percent = 0;
+    gen_repeat_percent = 45;
+    gen_pair_percent = 60;
+    gen_offer_percent = 80;
+    set_ready(READY_DROP, 60);
+    traffic(1);
+    cycles(1500);
+    for (int k = 0; k < 16; k++) begin
+      int port;
+      int index;
+      port = int'(rng.below(4));
+      index = int'(rng.below(4));
+      send(port, attach_write(index, random_desc(), k % 2));
+      cycles(int'(rng.range(40, 120)));
+    end
+    traffic(0);
+    wait_idle();
+    set_ready(READY_ALWAYS);
+
+    // reset value after writes that set the bit
+    send(1, attach_write(5, random_desc(), 1));
+    wait_idle(8);
+    repeat_case(0, 9, 9, 600, 2, 3, 0, 2, 0, 1, "no_attach set before a reset");
+    apply_reset(4);
+    repeat_case(0, 3, 3, 610, 2, 3, 0, 2, 1, 1, "after a reset that followed a write with no_attach set");
+    send(3, attach_write(4, random_desc(), 1));
+    cycles(2);
+    apply_reset(4);
+    repeat_case(0, 3, 3, 620, 0, 1, 0, 4, 1, 1, "after a reset right behind a write with no_attach set");
+
+    $display("BENCH no_attach: %0d repeats judged to attach, %0d to take lookups of their own", repeats_attached,
+             repeats_alone);
+    if (repeats_attached != 33 || repeats_alone != 39) begin
+      fail("no_attach run judged other repeats than the 33 and 39 it sends");
+    end
+  endtask
+
   // START AND END
   task automatic finish_run();
     $display("BENCH SUMMARY run %s seed %0d: %0d cycles, %0d quads, %0d new, %0d writes, %0d results, %0d merge groups (%0d answered apart), %0d lines requested, %0d pt checks",
@@ -1924,6 +2304,7 @@ module gelada_tmu_tb;
       "addressing":  test_addressing();
       "reset":       test_reset();
       "random":      test_random();
+      "no_attach":   test_no_attach();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
