@@ -9,7 +9,7 @@ BENCH_FILES   := tb/tmu_tb_pkg.sv tb/tmu_core_model.sv tb/tmu_l1_model.sv tb/tmu
                  tb/tmu_pt_checker.sv tb/gelada_tmu_tb.sv
 BENCH_PERIOD  ?= 1
 
-.PHONY: xcheck bench
+.PHONY: xcheck bench no-attach-bad
 
 # Four-state run: no control output may be unknown once the reset has acted.
 $(SIM_DIR)/xcheck.f: $(SIM_RTL) $(SIM_MODELS) tb/xcheck_tb.sv
@@ -29,7 +29,7 @@ xcheck: $(SIM_DIR)/xcheck.f
 # register of the block at random, from draws of seed 1, before the power-on
 # reset.
 BENCH_RUNS    := workload latency vectors misses merges pending descriptors addressing reset \
-                 random,seed=1 random,seed=2 random,seed=3,random-start
+                 no_attach random,seed=1 random,seed=2 random,seed=3,random-start
 BENCH_RANDOM_START = --two-state=random:1 --two-state-module gelada_tmu
 BENCH_LOG_DIR = $(SIM_DIR)/bench
 
@@ -57,3 +57,19 @@ bench: $(SIM_DIR)/bench.f
 	ms=$$(( ($$(date +%s%N) - bench_start) / 1000000 )); \
 	printf 'bench: %d runs, %d failed, %d.%03d s\n' $$runs $$failed $$((ms / 1000)) $$((ms % 1000)); \
 	test $$failed -eq 0 -a $$runs -gt 0
+
+# The no_attach run must fail on a copy of the RTL whose attach state is never
+# set by a write. The sed must change the copy, or the target fails.
+NO_ATTACH_BAD_DIR = $(SIM_DIR)/no_attach_bad
+
+no-attach-bad: $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	rm -rf $(NO_ATTACH_BAD_DIR)
+	mkdir -p $(NO_ATTACH_BAD_DIR)/rtl
+	cp $(SIM_RTL) $(NO_ATTACH_BAD_DIR)/rtl/
+	sed -i 's/no_attach_q <= data_key\.u\[44\];/no_attach_q <= 1'"'"'b0;/' $(NO_ATTACH_BAD_DIR)/rtl/tmu_arb.sv
+	! cmp -s rtl/tmu_arb.sv $(NO_ATTACH_BAD_DIR)/rtl/tmu_arb.sv
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(NO_ATTACH_BAD_DIR)/,$(SIM_RTL)) $(BENCH_FILES) > $(NO_ATTACH_BAD_DIR)/bench.f
+	-poppy sim -f $(NO_ATTACH_BAD_DIR)/bench.f --top gelada_tmu_tb --seed $(SIM_SEED) +test=no_attach \
+	  +period_ns=$(BENCH_PERIOD) > $(NO_ATTACH_BAD_DIR)/no_attach.log 2>&1
+	grep -m 1 '^BENCH FAIL cycle' $(NO_ATTACH_BAD_DIR)/no_attach.log
+	grep '^BENCH FAIL: .* in run no_attach' $(NO_ATTACH_BAD_DIR)/no_attach.log
