@@ -4,8 +4,13 @@ PEND_DEPTH ?=
 
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 SDC_FILES = $(wildcard constraints/*.sdc)
+# The base layout holds the RTL as it was before the no_attach change, which
+# stands in eco/no_attach.patch.
+BASE_RTL_DIR = $(BUILD)/base_rtl
+ECO_PATCHES = eco/no_attach.patch
+BASE_RTL_FILES = $(patsubst rtl/%,$(BASE_RTL_DIR)/rtl/%,$(RTL_FILES))
 FLOORPLAN_SCRIPTS = flow/config.mk flow/pdn.tcl flow/scan_swap.tcl flow/check_floorplan.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/placed_report.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/spares.tcl flow/placed_report.tcl
 PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 
 .PHONY: synth floorplan place images equivalence early fpcheck fpcheck-bad
@@ -15,22 +20,39 @@ PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 include tools/flow.mk
 -include tools/sim.mk
 
+# BASE RTL
+# The patches are taken back out of a copy of rtl/ and must apply exactly.
+
+$(BASE_RTL_DIR)/rtl.stamp: $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)/rtl
+	cp $(RTL_FILES) $(BASE_RTL_DIR)/rtl/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_RTL_DIR) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(BASE_RTL_FILES): $(BASE_RTL_DIR)/rtl.stamp
+
 # SYNTHESIS
-synth: $(SYNTH_DIR)/summary.json
+synth: $(SYNTH_DIR)/summary.json $(BASE_SYNTH_DIR)/summary.json
 
 $(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-$(SYNTH_DIR)/summary.json: $(SYNTH_DIR)/gelada_tmu.v scripts/netlist_stats.py
-	python3 scripts/netlist_stats.py --flat $< --units $(SYNTH_DIR)/units.v --json $@ > $(SYNTH_DIR)/summary.txt \
-	  || (cat $(SYNTH_DIR)/summary.txt; exit 1)
-	cat $(SYNTH_DIR)/summary.txt
+$(BASE_SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
+	mkdir -p $(BASE_SYNTH_DIR)
+	printf '%s\n' $(BASE_RTL_FILES) > $@
+
+%/summary.json: %/gelada_tmu.v scripts/netlist_stats.py
+	python3 scripts/netlist_stats.py --flat $< --units $*/units.v --json $@ > $*/summary.txt \
+	  || (cat $*/summary.txt; exit 1)
+	cat $*/summary.txt
 
 # FLOORPLAN
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-$(BUILD)/floorplan/floorplan.tcl: $(SYNTH_DIR)/summary.json flow/floorplan.py
+$(BUILD)/floorplan/floorplan.tcl: $(BASE_SYNTH_DIR)/summary.json flow/floorplan.py
 	python3 flow/floorplan.py --summary $< --out $(BUILD)/floorplan
 
 # PLACEMENT

@@ -27,3 +27,6 @@ foreach bterm [$block getBTerms] {
   incr held
 }
 utl::info FLW 914 "place_post: $held port nets held"
+
+# SPARE CELLS
+source flow/spares.tcl

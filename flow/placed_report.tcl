@@ -14,11 +14,29 @@ repair_timing -setup -skip_last_gasp -copy_registers off
 detailed_placement
 estimate_parasitics -placement
 
+# The idle spare flops have their clock pins tied low, so they are the only
+# unclocked registers allowed.
 check_setup -verbose > $reports/3_check_setup.rpt
-if {[file size $reports/3_check_setup.rpt] > 0} {
-  puts [read [open $reports/3_check_setup.rpt]]
+set idle_spares 0
+set gaps {}
+foreach line [split [read -nonewline [open $reports/3_check_setup.rpt]] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s+spare_\d+_flop/CLK$} $line]} {
+    incr idle_spares
+  } elseif {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+    set unclocked $count
+  } else {
+    lappend gaps $line
+  }
+}
+if {[info exists unclocked] && $unclocked != $idle_spares} {
+  lappend gaps "$unclocked unclocked register pins, $idle_spares of them idle spare flops"
+}
+if {[llength $gaps] > 0} {
+  puts [join $gaps "\n"]
   error "placed_report: the constraints leave gaps (3_check_setup.rpt)"
 }
+utl::info FLW 916 "placed_report: $idle_spares idle spare flops unclocked"
 
 set timing $reports/3_placed_timing.rpt
 report_worst_slack -max -digits 1 > $timing

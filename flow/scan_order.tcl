@@ -88,12 +88,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend orders $order
   incr total [llength $order]
 }
+# Idle spare flops, whose scan input is still on their island's tie net, are
+# on no chain.
 set flop_count 0
+set idle_spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set scan_net [[$inst findITerm SI] getNet]
+  if {[regexp {^spare_\d+_flop$} [$inst getName]] && $scan_net ne "NULL" && [regexp {^spare_\d+_lo$} [$scan_net getName]]} {
+    incr idle_spares
+  } else {
+    incr flop_count
+  }
 }
 if {$total != $flop_count} {
-  error "scan_order: the chains hold $total of $flop_count scan flops"
+  error "scan_order: the chains hold $total of $flop_count scan flops, besides $idle_spares idle spare flops"
 }
 
 # NEW ORDER

@@ -342,6 +342,11 @@ def check_chains(placed, faults, notes):
             loads[net].append((inst, pin))
             driven[(inst, pin)] = net
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stay off the chains until an ECO stitches one in.
+    idle_spares = {name for name in flops
+                   if re.match(r"spare_\d+_flop$", name) and re.match(r"spare_\d+_lo$", driven.get((name, "SI"), ""))}
+    flops -= idle_spares
+    notes.append(f"{len(idle_spares)} idle spare flops left out of the chains")
 
     def next_hops(net):
         """Scan inputs and scan-out ports reached from a net through buffers and inverters."""

@@ -9,6 +9,8 @@ from collections import defaultdict
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
+SPARE_TIE = re.compile(r"^spare_\d+_lo$")
 REPEATER = re.compile(r"^((CK)?(BUF|INV)|HB)")
 INVERTER = re.compile(r"^(CK)?INV")
 CELL_MODELS = ["tb/cells/ICGx1_ASAP7_75t_R.v"]
@@ -119,7 +121,12 @@ def main():
         instances, loads = read_netlist(args.netlist)
 
         # CHAINS
-        flops = sorted(name for name, (master, _) in instances.items() if SCAN_FLOP.match(master))
+        # Spare flops stay off the chains until an ECO stitches one in.
+        idle_spares = {name for name, (master, pins) in instances.items()
+                       if SPARE_FLOP.match(name) and SPARE_TIE.match(pins.get("SI", ""))}
+        flops = sorted(name for name, (master, _) in instances.items()
+                       if SCAN_FLOP.match(master) and name not in idle_spares)
+        print(f"{len(flops)} scan flops, {len(idle_spares)} idle spare flops left out")
         expected = stitched_lengths(len(flops))
         lengths, inverted, on_chain = [], [], set()
         for chain in range(CHAINS):
