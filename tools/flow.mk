@@ -5,17 +5,25 @@ EQCHECK = eqcheck
 THREADS = 8
 
 # SYNTHESIS
+# Two netlists: the base's, from the RTL before the ECO's change, which the
+# layout is built from, and the RTL's own, which the ECO is proved against.
 SYNTH_DIR = $(BUILD)/synth
+BASE_SYNTH_DIR = $(BUILD)/synth_base
 SYNTH_PARAMS = $(if $(PEND_DEPTH),PendDepth=$(PEND_DEPTH))
-SYNTH_ENV = RTL_LIST=$(SYNTH_DIR)/rtl.f SYNTH_DIR=$(SYNTH_DIR) SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(THREADS)
+synth_env = RTL_LIST=$(1)/rtl.f SYNTH_DIR=$(1) SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(THREADS)
 
-$(SYNTH_DIR)/gelada_tmu.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	$(SYNTH_ENV) SYNTH_VIEW=flat $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	$(SYNTH_ENV) SYNTH_VIEW=units $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
+define synthesis
+$(1)/gelada_tmu.v: $(1)/rtl.f $(2) $$(SDC_FILES) tools/synth.tcl
+	rm -rf $(1)/stages $(1)/hints
+	$$(call synth_env,$(1)) SYNTH_VIEW=flat $$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	$$(call synth_env,$(1)) SYNTH_VIEW=units $$(GATESYN) tools/synth.tcl > $(1)/units.log 2>&1 || (tail -20 $(1)/units.log; exit 1)
 	@# gatesyn only warns (SDC-002) of an SDC command that fails or finds nothing.
-	@! grep -H "SDC-002\|SDC-003" $(SYNTH_DIR)/synth.log
-	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
+	@! grep -H "SDC-002\|SDC-003" $(1)/synth.log
+	@grep "FLOW-040" $(1)/synth.log
+endef
+
+$(eval $(call synthesis,$(SYNTH_DIR),$(RTL_FILES)))
+$(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES)))
 
 # LAYOUT
 # ORFS runs each stage by its do- target; the stages' order and restarts
@@ -30,9 +38,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # OpenSTA's warnings of a constraint that finds no object
 LAYOUT_LOG_FAULTS = STA-0138\|STA-0349\|STA-0351\|STA-0354\|STA-0361\|STA-0363\|STA-0366\|STA-0471
 
-$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/gelada_tmu.v $(SDC_FILES) flow/config.mk
+$(ORFS_RESULTS)/1_synth.odb: $(BASE_SYNTH_DIR)/gelada_tmu.v $(SDC_FILES) flow/config.mk
 	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_DIR)/gelada_tmu.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(BASE_SYNTH_DIR)/gelada_tmu.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/1_*.log
@@ -51,19 +59,22 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 # held off and the scan outputs leave both designs.
 EQ_DIR ?= $(BUILD)/eqcheck
 EQ_ODB ?= $(ORFS_RESULTS)/3_place.odb
+# The base's layout is proved against the base RTL, the ECO's against rtl/.
+EQ_SYNTH_DIR ?= $(BASE_SYNTH_DIR)
+EQ_RTL_FILES ?= $(BASE_RTL_FILES)
 comma = ,
 space = $(eval) $(eval)
 EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
 
-$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/gelada_tmu.v
+$(EQ_DIR)/in/ref.v: $(EQ_SYNTH_DIR)/gelada_tmu.v
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top gelada_tmu $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings --threads $(THREADS) \
-	  -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	  -o $@ $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	rm -rf $(EQ_DIR)/in/stages
-	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/stages
+	cp -r $(EQ_SYNTH_DIR)/hints $(EQ_DIR)/in/stages
 
 $(EQ_DIR)/in/net.v: $(EQ_ODB) flow/write_netlist.tcl scripts/drop_ports.py
 	mkdir -p $(EQ_DIR)/in
