@@ -75,3 +75,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = flow/final_post.tcl
+# flow/final_post.tcl writes 6_final_<corner>.spef for each of these, TT
+# included for the clock report and flat timing.
+export EXTRACTION_CORNERS = SS TT FF

@@ -11,17 +11,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Setup is repaired to a small margin for the sign-off extraction, which
-# differs from the flow's by a few ps. Hold keeps no margin here, because
-# every end that met the flow's 10 ps would otherwise get a buffer, and
-# ECO_HOLD_ARGS keeps the repair off the ends that already meet hold. Only
-# new and resized cells move; the rest of the placement is held.
+# Setup is repaired to a small margin, because the nets that the repair
+# changes are timed on estimates until the final report extracts them. Hold
+# keeps no margin here, because every end that met the flow's 10 ps would
+# otherwise get a buffer, and ECO_HOLD_ARGS keeps the repair off the ends
+# that already meet hold. Only new and resized cells move; the rest of the
+# placement is held.
 remove_fillers
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {

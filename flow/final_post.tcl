@@ -1,9 +1,17 @@
+# EXTRACTION BY CORNER
+# The stock extraction spreads a long wire's couplings along it, where
+# sign-off's (OpenRCX) hangs those of a straight run at its far end, so hold
+# on paths from long port wires read 2 to 3 ps apart. The routed DEF is
+# extracted again in openroad as sign-off does it, one SPEF a corner.
+foreach corner $::env(EXTRACTION_CORNERS) {
+  file delete $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit flow/extraction.tcl \
+  >& $::env(LOG_DIR)/6_extraction.log
+
 # TIMING BY CORNER
-# The stock report reads the extracted SPEF once for both corners, which
-# leaves hold at FF a few ps off. Each corner reads it again here.
-set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 
 set timing $::env(REPORTS_DIR)/6_final_timing.rpt
