@@ -146,7 +146,7 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
 	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/5_2_*.log
 	test ! -s $(ORFS_REPORTS)/5_route_drc.rpt || (echo "detailed routing left violations"; exit 1)
 
-$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/final_post.tcl
+$(ORFS_RESULTS)/6_final.def: $(ORFS_RESULTS)/5_route.odb flow/final_post.tcl flow/extraction.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/6_report.log
 	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
@@ -156,12 +156,12 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 	grep -q "No orphan cells" $(ORFS_LOGS)/6_1_merge.log
 
 # CLOCK REPORT
-# One session a corner, on the routed database and the final extraction.
+# One session a corner, on the routed database and that corner's extraction.
 CLOCK_CORNERS = SS TT FF
 CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(ORFS_REPORTS)/clock_$(corner).tsv)
 
 $(ORFS_REPORTS)/clock_%.tsv: $(ECO_DONE) flow/clock_report.tcl
-	CLOCK_ODB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	CLOCK_ODB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final_$*.spef \
 	  CLOCK_CORNER=$* CLOCK_SDC=constraints/flow.sdc CLOCK_TABLE=$@.tmp \
 	  CLOCK_LIBS="$$($(ORFS) print-$*_LIB_FILES | sed 's/^[^:]*: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYPNR) -exit flow/clock_report.tcl > $(ORFS_LOGS)/clock_$*.log 2>&1 || (tail -20 $(ORFS_LOGS)/clock_$*.log; exit 1)

@@ -38,10 +38,11 @@ SCAN_SIMULATOR = poppy sim --top scan_shift_tb --timescale 1ns/1ps --seed 1 \
 
 # FLAT TIMING
 # One session a mode and corner, on the routed database and an extraction of
-# it, compared with sign-off's slacks in FLAT_SIGNOFF_DIR. The block's own
-# SPEF is the default. FLAT_SPEF_DIR=$(BUILD)/signoff/full/parasitics takes
-# sign-off's extraction instead, one file a corner. No rule here names a file
-# that the flow rules make, so these targets never start the layout again.
+# it, compared with sign-off's slacks in FLAT_SIGNOFF_DIR. The default is the
+# flow's SPEF of that corner (6_final_<corner>.spef from the final report).
+# FLAT_SPEF_DIR=$(BUILD)/signoff/full/parasitics takes sign-off's own files
+# instead. No rule here names a file that the flow rules make, so these
+# targets never start the layout again.
 FLAT_DIR = $(BUILD)/flat_timing
 FLAT_SPEF_DIR ?=
 FLAT_TABLE_DIR = $(FLAT_DIR)$(if $(FLAT_SPEF_DIR),/signoff_spef)
@@ -51,12 +52,12 @@ FLAT_CORNERS = SS TT FF
 FLAT_TABLES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TABLE_DIR)/$(mode)_$(corner).tsv))
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff/full
 FLAT_ODB = $(ORFS_RESULTS)/6_final.odb
-FLAT_SPEFS = $(if $(FLAT_SPEF_DIR),$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF_DIR)/$(corner).spef),$(ORFS_RESULTS)/6_final.spef)
+flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(1).spef,$(ORFS_RESULTS)/6_final_$(1).spef)
+FLAT_SPEFS = $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(corner)))
 # The stem is MODE_CORNER. ORFS prints the corner's library list; the call
 # names make itself rather than $(MAKE), so that make -n does not run it.
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
-flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(call flat_corner,$(1)).spef,$(ORFS_RESULTS)/6_final.spef)
 flat_libs = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow \
               BUILD=$(BUILD) print-$(call flat_corner,$(1))_LIB_FILES | sed 's/^[^:]*: //')
 
@@ -68,7 +69,7 @@ $(FLAT_TABLE_DIR)/%.tsv: $(FLAT_ODB) $(FLAT_SPEFS) $(FLAT_SIGNOFF_DIR)/report.js
                          flow/flat_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	mkdir -p $(FLAT_TABLE_DIR)
 	reference=$$(python3 scripts/budget_reference.py $(call flat_effective,$*)) || exit 1; \
-	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$*) FLAT_SDC=constraints/$(call flat_mode,$*).sdc FLAT_REFERENCE_PIN="$$reference" \
+	FLAT_ODB=$(FLAT_ODB) FLAT_SPEF=$(call flat_spef,$(call flat_corner,$*)) FLAT_SDC=constraints/$(call flat_mode,$*).sdc FLAT_REFERENCE_PIN="$$reference" \
 	  FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$*)" FLAT_TABLE=$@.tmp \
 	  $(if $(filter func,$(call flat_mode,$*)),FLAT_SRAM_TABLE=$(FLAT_TABLE_DIR)/$*.sram.tsv) \
 	  $(LAYPNR) -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(FLAT_TABLE_DIR)/$*.log 2>&1 \
