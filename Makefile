@@ -13,7 +13,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/pdn.tcl flow/scan_swap.tcl flow/check_fl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/spares.tcl flow/placed_report.tcl
 PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 
-.PHONY: synth floorplan place images equivalence early fpcheck fpcheck-bad
+.PHONY: synth floorplan place images equivalence early fpcheck fpcheck-bad spares-check spares-check-bad signoff-base eco-attach
 .PHONY: route gds eco clock-report clock-report-bad signoff signoff-quick eco-run stall-record ir-share ir-share-bad
 .DELETE_ON_ERROR:
 
@@ -89,6 +89,25 @@ fpcheck-bad: $(PLACED_DEF) scripts/check_floorplan.py tests/cases/pin_on_wrong_e
 	  --placed $(BUILD)/tests/missing.def > $(BUILD)/tests/missing.log 2>&1; \
 	  test $$? -eq 2 && grep "no such file" $(BUILD)/tests/missing.log
 
+# SPARE CELLS
+# Every kind in each of the 60 islands, each kind within 18 um of every row.
+SPARES_DEF ?= $(PLACED_DEF)
+SPARES_CHECK = python3 scripts/check_spares.py --islands 60 --reach 18
+
+spares-check: $(SPARES_DEF) scripts/check_spares.py
+	$(SPARES_CHECK) $(SPARES_DEF)
+
+# The check must fail on a layout without one island's NAND2, and on a DEF
+# cut short.
+spares-check-bad: $(PLACED_DEF) scripts/check_spares.py tests/cases/spare_removed.awk
+	mkdir -p $(BUILD)/tests
+	awk -f tests/cases/spare_removed.awk $(PLACED_DEF) > $(BUILD)/tests/spare_removed.def
+	$(SPARES_CHECK) $(BUILD)/tests/spare_removed.def > $(BUILD)/tests/spare_removed.log 2>&1; \
+	  test $$? -eq 1 && grep "59 cells of kind nand2, expected 60" $(BUILD)/tests/spare_removed.log
+	head -c 100000 $(PLACED_DEF) > $(BUILD)/tests/spare_cut.def
+	$(SPARES_CHECK) $(BUILD)/tests/spare_cut.def > $(BUILD)/tests/spare_cut.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check" $(BUILD)/tests/spare_cut.log
+
 # ROUTING
 route: $(ORFS_RESULTS)/6_final.gds
 	head -4 $(ORFS_REPORTS)/6_final_timing.rpt
@@ -100,13 +119,13 @@ eco: eco-run
 
 # CLOCK REPORT
 clock-report: $(CLOCK_TABLES) scripts/clock_report.py
-	python3 scripts/clock_report.py $(CLOCK_TABLES) > $(ORFS_REPORTS)/clock_report.txt \
-	  || (cat $(ORFS_REPORTS)/clock_report.txt; exit 1)
-	cat $(ORFS_REPORTS)/clock_report.txt
+	python3 scripts/clock_report.py $(CLOCK_TABLES) > $(FINAL_REPORTS)/clock_report.txt \
+	  || (cat $(FINAL_REPORTS)/clock_report.txt; exit 1)
+	cat $(FINAL_REPORTS)/clock_report.txt
 
 # The report must fail on a clock pin over the slew limit, on a port register
 # 40 ps late, on a cut table and on a missing one.
-clock-report-bad: $(ORFS_REPORTS)/clock_SS.tsv scripts/clock_report.py
+clock-report-bad: $(FINAL_REPORTS)/clock_SS.tsv scripts/clock_report.py
 	mkdir -p $(BUILD)/tests
 	awk -F '\t' -v OFS='\t' '$$3 == "register" && !done { $$7 = "75.00"; done = 1 } { print }' $< > $(BUILD)/tests/slow_clock_pin.tsv
 	python3 scripts/clock_report.py $(BUILD)/tests/slow_clock_pin.tsv > $(BUILD)/tests/slow_clock_pin.log 2>&1; \
@@ -130,18 +149,19 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/full
 # with the chains stitched, where the full run's audit cannot finish.
 EARLY_FINAL_OUT ?= $(BUILD)/signoff/early_final
 QUICK_OUT ?= $(BUILD)/signoff/quick
-FINAL_CHECKS = fpcheck clock-report \
-  "vt-share VT_DESIGN=$(ORFS_RESULTS)/6_final.def" \
-  "stall-report REPORT_ODB=$(ORFS_RESULTS)/6_final.odb REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef" \
-  "scan-sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb" hold-classes equivalence \
-  "equivalence EQ_ODB=$(ORFS_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_final"
+FINAL_CHECKS = fpcheck "spares-check SPARES_DEF=$(FINAL_RESULTS)/6_final.def" clock-report \
+  "vt-share VT_DESIGN=$(FINAL_RESULTS)/6_final.def" \
+  "stall-report REPORT_ODB=$(FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef" \
+  "scan-sim SCAN_ODB=$(FINAL_RESULTS)/6_final.odb" hold-classes equivalence \
+  "equivalence EQ_ODB=$(ORFS_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_base" \
+  "equivalence EQ_ODB=$(FINAL_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_final EQ_REF=rtl"
 
-signoff: $(ECO_DONE)
+signoff: $(FINAL_DONE)
 	@failed=""; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \
-	signoff run signoff/gelada_tmu.toml --early $(ORFS_RESULTS)/6_final.def --out $(EARLY_FINAL_OUT) \
+	signoff run signoff/gelada_tmu.toml --early $(FINAL_RESULTS)/6_final.def --out $(EARLY_FINAL_OUT) \
 	  -j $(THREADS) || failed="$$failed early-final"; \
 	signoff run signoff/gelada_tmu.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) || failed="$$failed flat-timing"; \
@@ -149,15 +169,23 @@ signoff: $(ECO_DONE)
 	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# BASE SIGN-OFF
+# A whole run on the base layout, the ECO's start, with the base RTL and its
+# bench list. Outside make signoff, which judges the ECO's layout.
+BASE_SIGNOFF_OUT ?= $(BUILD)/signoff/base
+
+signoff-base: $(ECO_DONE) $(BASE_RTL_DIR)/rtl.stamp
+	signoff run signoff/gelada_tmu_base.toml --out $(BASE_SIGNOFF_OUT) -j $(THREADS)
+
 # Run record of the stall and broadcast nets, from the reports of make signoff
 STALL_RECORD_RUN ?= make signoff
 stall-record: scripts/stall_record.py
 	python3 scripts/stall_record.py --table $(OWN_DIR)/6_final/stall_broadcast.tsv \
 	  --placed-equivalence $(EQ_DIR)/report.json --routed-equivalence $(EQ_DIR)_final/report.json \
-	  --signoff $(SIGNOFF_OUT)/report.json --layout $(ORFS_RESULTS)/6_final.def --commit $$(git rev-parse HEAD) \
+	  --signoff $(SIGNOFF_OUT)/report.json --layout $(FINAL_RESULTS)/6_final.def --commit $$(git rev-parse HEAD) \
 	  --run "$(STALL_RECORD_RUN)" --out runs/stall_broadcast.rst
 
-signoff-quick: $(ECO_DONE)
+signoff-quick: $(FINAL_DONE)
 	signoff run signoff/gelada_tmu.toml --only slack,electrical --out $(QUICK_OUT) -j $(THREADS)
 
 # STATIC DROP BY LAYER
@@ -209,7 +237,7 @@ bench-signoff: $(PLACED_DEF)
 # CI: function checks, the bench and the four-state check in the simulator,
 # the flow through global placement with its own checks, equivalence of the
 # placed netlist with the RTL, and the early sign-off run.
-ci: model-test bench xcheck place bench-signoff fpcheck-bad equivalence early
+ci: model-test bench no-attach-bad xcheck place spares-check spares-check-bad bench-signoff fpcheck-bad equivalence early
 
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad
@@ -236,8 +264,8 @@ vt-share-bad: $(VT_DESIGN) scripts/vt_share.py tests/cases/slvt_swap.awk
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_vt.log
 
 # Hold buffers of the final netlist by the endpoints that they serve
-hold-classes: $(ECO_DONE) scripts/hold_classes.py
-	python3 scripts/hold_classes.py $(ORFS_RESULTS)/6_final.v --tsv $(ORFS_REPORTS)/hold_classes.tsv
+hold-classes: $(FINAL_DONE) scripts/hold_classes.py
+	python3 scripts/hold_classes.py $(FINAL_RESULTS)/6_final.v --tsv $(FINAL_REPORTS)/hold_classes.tsv
 
 stall-report: $(STALL_TABLE) scripts/stall_broadcast.py
 	python3 scripts/stall_broadcast.py $(STALL_TABLE) --tsv $(STALL_DIR)/stall_broadcast.tsv \

@@ -1,21 +1,10 @@
 include = "signoff/gelada_tmu.limits.toml"
-design = "design.json"
 # The audit traces each of the 2,263 ports in turn, twice (before and after
 # the exceptions), in one session a mode. On a quiet machine it took 3 h 36 min
 # a mode for the first pass, 9 s an input, so a mode needs about 7.3 h and a
 # whole run about 8 h. The time-out stays at 60 min, so that make signoff ends
 # in about 95 min, and the four audit-bound checks stay open.
 patience = 1
-
-# The routed layout by default; CI gives its placed one (-D def=...) for the
-# placement check and the outline goal.
-[vars]
-def = "build/flow/results/asap7/gelada_tmu/base/6_final.def"
-
-[files]
-synth = "build/synth/gelada_tmu.v"
-def = "$def"
-gds = "build/flow/results/asap7/gelada_tmu/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,187 @@
+# Metal-only ECO of the no_attach defeature bit on the base's routed database:
+# the register and its gates go onto spare cells, and only the nets that the
+# patch changes are routed again. No cell is added, removed or moved.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source flow/grt_pre.tcl
+source flow/eco_attach_nets.tcl
+
+# SCAN NEIGHBOUR
+# The register joins one of the shortest chains after the chain's flop
+# nearest to the island, and takes that flop's clock and scan enable.
+proc eco_scan_next {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list PORT [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $iterm]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco_attach: a scan link from [$net getName] reaches [llength $found] scan inputs or outputs"
+  }
+  return [lindex $found 0]
+}
+
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set next [eco_scan_next [$port getNet]]
+  set order {}
+  while {[lindex $next 0] ne "PORT"} {
+    lassign $next inst iterm
+    lappend order [list $inst $iterm]
+    set next [eco_scan_next [eco_net $inst QN]]
+  }
+  if {[lindex $next 1] ne "scan_out\[$chain\]"} {
+    error "eco_attach: chain $chain ends at [lindex $next 1]"
+  }
+  lappend chains $order
+}
+set lengths [lmap order $chains {llength $order}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+utl::info FLW 922 "eco_attach: chain lengths $lengths"
+
+lassign [$spare_flop getLocation] spare_x spare_y
+set best {}
+foreach order $chains {
+  if {[llength $order] != $shortest} continue
+  foreach link [lrange $order 0 end-1] successor [lrange $order 1 end] {
+    set flop [lindex $link 0]
+    lassign [$flop getLocation] x y
+    set distance [expr {hypot($x - $spare_x, $y - $spare_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $flop $successor]
+    }
+  }
+}
+lassign $best scan_distance scan_flop scan_successor
+lassign $scan_successor next_flop next_si
+set scan_link_net [$next_si getNet]
+set clock_net [eco_net $scan_flop CLK]
+set scan_enable_net [eco_net $scan_flop SE]
+utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop getName] and [$next_flop getName] ([format %.1f [expr {$scan_distance / 1000.0}]] um away), clock [$clock_net getName]"
+
+# PATCH
+# no_attach_q is the spare flop, whose output is QN (attaching allowed):
+#   hold   = NAND2(QN, load_n)               q | load
+#   next_n = OAI21(bit, load_n, hold)        ~((bit | load_n) & hold)
+#   D      = NOR2(next_n, reset_n)           rst & (load ? bit : q)
+#   gated  = AND2(decode, QN)                for each decode net chosen
+set touched {}
+proc eco_connect {inst pin net} {
+  upvar touched touched
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+  lappend touched $net
+}
+
+proc eco_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "eco_attach: net $name exists"
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+
+global_route -start_incremental
+
+set state_n [eco_new_net eco_no_attach_qn]
+set hold [eco_new_net eco_no_attach_hold]
+set next_n [eco_new_net eco_no_attach_next_n]
+set next [eco_new_net eco_no_attach_next]
+set used [list $spare_flop $spare_nand $spare_oai $spare_nor]
+foreach inst $used {
+  $inst setDoNotTouch 0
+}
+
+eco_connect $spare_flop QN $state_n
+eco_connect $spare_flop D $next
+eco_connect $spare_flop CLK $clock_net
+eco_connect $spare_flop SE $scan_enable_net
+eco_connect $spare_flop SI $scan_link_net
+eco_connect $next_flop SI $state_n
+
+eco_connect $spare_nand A $state_n
+eco_connect $spare_nand B $load_n_net
+eco_connect $spare_nand Y $hold
+eco_connect $spare_oai A1 $bit_net
+eco_connect $spare_oai A2 $load_n_net
+eco_connect $spare_oai B $hold
+eco_connect $spare_oai Y $next_n
+eco_connect $spare_nor A $next_n
+eco_connect $spare_nor B $reset_n_net
+eco_connect $spare_nor Y $next
+
+set index 0
+foreach decode_net [dict keys $gated] and_island $and_islands {
+  set gate [eco_inst spare_${and_island}_and2]
+  $gate setDoNotTouch 0
+  lappend used $gate
+  set gated_net [eco_new_net eco_rrb_decode_$index]
+  eco_connect $gate A $decode_net
+  eco_connect $gate B $state_n
+  eco_connect $gate Y $gated_net
+  foreach use [dict get $gated $decode_net] {
+    lassign $use open_gate pin
+    eco_connect $open_gate $pin $gated_net
+  }
+  incr index
+}
+foreach inst $used {
+  $inst setDoNotTouch 1
+}
+
+# ROUTING
+# Only the nets whose pins changed lose their wires. Fill and every cell stay.
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_attach_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+global_connect
+
+utl::info FLW 924 "eco_attach: [llength $used] spare cells used: [lmap inst $used {$inst getName}]"
+utl::info FLW 925 "eco_attach: [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
