@@ -59,9 +59,11 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 # held off and the scan outputs leave both designs.
 EQ_DIR ?= $(BUILD)/eqcheck
 EQ_ODB ?= $(ORFS_RESULTS)/3_place.odb
-# The base's layout is proved against the base RTL, the ECO's against rtl/.
-EQ_SYNTH_DIR ?= $(BASE_SYNTH_DIR)
-EQ_RTL_FILES ?= $(BASE_RTL_FILES)
+# The base's layout is proved against the base RTL, the ECO's (EQ_REF=rtl)
+# against rtl/.
+EQ_REF ?= base
+EQ_SYNTH_DIR = $(if $(filter rtl,$(EQ_REF)),$(SYNTH_DIR),$(BASE_SYNTH_DIR))
+EQ_RTL_FILES = $(if $(filter rtl,$(EQ_REF)),$(RTL_FILES),$(BASE_RTL_FILES))
 comma = ,
 space = $(eval) $(eval)
 EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
@@ -158,13 +160,13 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.def
 # CLOCK REPORT
 # One session a corner, on the routed database and that corner's extraction.
 CLOCK_CORNERS = SS TT FF
-CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(ORFS_REPORTS)/clock_$(corner).tsv)
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(FINAL_REPORTS)/clock_$(corner).tsv)
 
-$(ORFS_REPORTS)/clock_%.tsv: $(ECO_DONE) flow/clock_report.tcl
-	CLOCK_ODB=$(ORFS_RESULTS)/6_final.odb CLOCK_SPEF=$(ORFS_RESULTS)/6_final_$*.spef \
+$(FINAL_REPORTS)/clock_%.tsv: $(FINAL_DONE) flow/clock_report.tcl
+	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final_$*.spef \
 	  CLOCK_CORNER=$* CLOCK_SDC=constraints/flow.sdc CLOCK_TABLE=$@.tmp \
 	  CLOCK_LIBS="$$($(ORFS) print-$*_LIB_FILES | sed 's/^[^:]*: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(LAYPNR) -exit flow/clock_report.tcl > $(ORFS_LOGS)/clock_$*.log 2>&1 || (tail -20 $(ORFS_LOGS)/clock_$*.log; exit 1)
+	  $(LAYPNR) -exit flow/clock_report.tcl > $(FINAL_LOGS)/clock_$*.log 2>&1 || (tail -20 $(FINAL_LOGS)/clock_$*.log; exit 1)
 	mv $@.tmp $@
 
 # ECO
@@ -186,3 +188,27 @@ $(ECO_DONE): $(ORFS_RESULTS)/6_final.gds flow/eco.tcl
 	touch $@
 
 eco-run: $(ECO_DONE)
+
+# NO-ATTACH ECO
+# A metal-only change on the base's repaired database, in a flow variant of
+# its own, whose final report, extraction and GDS come from the stock stages.
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_DONE = $(FINAL_RESULTS)/6_final.done
+ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
+
+$(FINAL_DONE): $(ECO_DONE) flow/eco_attach.tcl flow/eco_attach_nets.tcl
+	rm -rf $(FINAL_RESULTS) $(FINAL_LOGS) $(FINAL_REPORTS)
+	mkdir -p $(FINAL_RESULTS) $(FINAL_LOGS) $(FINAL_REPORTS)
+	$(ORFS_FINAL) run RUN_SCRIPT=flow/eco_attach.tcl RUN_LOG_NAME_STEM=6_eco_attach \
+	  ECO_BASE_ODB=$(abspath $(ORFS_RESULTS)/6_final.odb)
+	grep -q "eco_attach: .* nets routed again" $(FINAL_LOGS)/6_eco_attach.log
+	test ! -s $(FINAL_REPORTS)/6_eco_attach_drc.rpt || (echo "the ECO route left violations"; exit 1)
+	$(ORFS_FINAL) do-6_report do-gds
+	grep -q "No orphan cells" $(FINAL_LOGS)/6_1_merge.log
+	head -4 $(FINAL_REPORTS)/6_final_timing.rpt
+	touch $@
+
+eco-attach: $(FINAL_DONE)

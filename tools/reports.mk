@@ -5,7 +5,7 @@ OWN_THREADS = 4
 
 # STALL AND BROADCAST NETS
 # The routed database is reported with its SPEF, for example
-# make stall-report REPORT_ODB=$(ORFS_RESULTS)/6_final.odb REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
+# make stall-report REPORT_ODB=$(FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef
 REPORT_ODB ?= $(ORFS_RESULTS)/3_place.odb
 REPORT_SPEF ?=
 STALL_DIR = $(OWN_DIR)/$(basename $(notdir $(REPORT_ODB)))
@@ -51,8 +51,8 @@ FLAT_MODES = func shift
 FLAT_CORNERS = SS TT FF
 FLAT_TABLES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_TABLE_DIR)/$(mode)_$(corner).tsv))
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff/full
-FLAT_ODB = $(ORFS_RESULTS)/6_final.odb
-flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(1).spef,$(ORFS_RESULTS)/6_final_$(1).spef)
+FLAT_ODB = $(FINAL_RESULTS)/6_final.odb
+flat_spef = $(if $(FLAT_SPEF_DIR),$(FLAT_SPEF_DIR)/$(1).spef,$(FINAL_RESULTS)/6_final_$(1).spef)
 FLAT_SPEFS = $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(corner)))
 # The stem is MODE_CORNER. ORFS prints the corner's library list; the call
 # names make itself rather than $(MAKE), so that make -n does not run it.

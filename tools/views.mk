@@ -4,8 +4,8 @@
 # the layout again from these targets.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_THREADS = 2
-VIEWS_ODB = $(ORFS_RESULTS)/6_final.odb
-VIEWS_SPEF = $(ORFS_RESULTS)/6_final.spef
+VIEWS_ODB = $(FINAL_RESULTS)/6_final.odb
+VIEWS_SPEF = $(FINAL_RESULTS)/6_final.spef
 VIEWS_LAYPNR = $(LAYPNR) -threads $(VIEWS_THREADS) -exit
 # ORFS prints each corner's library list. The call names make itself rather
 # than $(MAKE), so that make -n does not run the recipe that holds it.
@@ -25,14 +25,14 @@ views: $(VIEWS) $(VIEWS_MANIFEST)
 # the manifest gives every view's sha256.
 $(VIEWS_MANIFEST): $(VIEWS) scripts/stamp_views.py
 	python3 scripts/stamp_views.py --views $(VIEWS_DIR) --commit $$(git rev-parse HEAD) \
-	  $$(git diff --quiet HEAD -- || echo --modified) --layout $(ORFS_RESULTS)/6_final.def
+	  $$(git diff --quiet HEAD -- || echo --modified) --layout $(FINAL_RESULTS)/6_final.def
 
 # The GDS stage runs after the final database is written, so an older GDS
 # belongs to an earlier layout.
 $(VIEWS_DIR)/gelada_tmu.gds: $(VIEWS_ODB)
 	mkdir -p $(VIEWS_DIR)
-	test $(ORFS_RESULTS)/6_final.gds -nt $(VIEWS_ODB) || (echo "6_final.gds is older than 6_final.odb"; exit 1)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	test $(FINAL_RESULTS)/6_final.gds -nt $(VIEWS_ODB) || (echo "6_final.gds is older than 6_final.odb"; exit 1)
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 $(VIEWS_DATABASE) &: $(VIEWS_ODB) $(VIEWS_SPEF) flow/views.tcl scripts/lef_obstructions.py
 	mkdir -p $(VIEWS_DIR)/logs
