@@ -674,6 +674,133 @@ The supply pins and the abstract's open columns do not change: 19 VDD and
 19 VSS pins on M9, 1.6 um wide, 10.8 um apart, over the core's height (1.071
 to 139.329 um).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base layout so that small logic fixes after the
+base layers are fixed need only metal. The usual fixes are a gate in a cone, an
+inverter or buffer on a net, a hold buffer and a register. Each island holds one
+cell of each kind below, all RVT, 16 cells and 1.82 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cells
+     - use
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - two-input gating, and any function in two or three levels
+   * - XOR2x1, XNOR2x1
+     - compares and parity
+   * - AOI21x1, OAI21x1
+     - set, clear and hold terms of a register's next state in one gate
+   * - AO22x1
+     - a 2:1 select, since the kit has no mux cell (with an inverter)
+   * - INVx1, INVx4, BUFx2, BUFx4
+     - inversion, repeaters and hold buffers of two strengths
+   * - SDFHx1
+     - a register, the block's own scan flop, so that it can join a chain
+   * - TIELOx1, TIEHIx1
+     - the island's tie-low holds every spare input; the tie-high is a spare
+       constant
+
+The islands stand on a grid of seven rows over the core. Even rows hold nine
+islands from edge to edge and odd rows eight islands between them, at a pitch
+of 26.0 x 22.5 um, and an island that falls on a macro or its halo moves to
+the nearest pair of rows that takes it. The 60 islands hold 960 cells, 1.1% of
+the placed cells. A hexagonal grid of this density reaches every point within
+15 um of an island's centre; the macros displace some islands, and the cells
+of a kind sit up to 2.5 um from that centre, so every row point lies within
+18 um of a cell of each kind (scripts/check_spares.py). At 16 ps a 20 um wire
+at SS, the distance costs a patch a few ps.
+
+Inputs are tied to the island's tie-low cell and outputs are left open. The
+gates and tie nets are dont_touch. The flops are not, because the tree
+builder stops on a dont_touch register, so they are kept off the tree by
+their tied clock pins instead. No spare is on a scan chain or a clock net in
+the base. The spares are created in a scripted step after global placement
+(flow/spares.tcl) and legalized with the rest of the cells. They add
+109 um2 to the placed cell area.
+
+No-attach ECO
+-------------
+
+The ``no_attach`` bit (interface specification, Descriptor fields) is added
+to the base layout by a metal-only change, as on a block whose base layers
+are fixed.
+
+Base
+~~~~
+
+The base is the layout of the RTL as it was at release 1.2, with the spare
+cells. The RTL change is held in eco/no_attach.patch, and the base RTL is
+rebuilt from a copy of rtl/ with that patch taken back out, so a clean
+checkout builds both. The base's netlist is byte-identical to release 1.2's.
+The base goes through the whole flow and its own timing ECO, and its routed
+DEF is the start of the frozen check.
+
+Patch
+~~~~~
+
+Synthesis of the new RTL gives ``no_attach_q`` a next-state gate and one more
+input on the RRB open gates. The patch maps the same logic onto spare cells
+of one island, the one nearest the RRB open gates, and one AND2 of the next
+island:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - spare
+     - output
+     - inputs
+   * - SDFHx1
+     - QN, attaching allowed
+     - D below; clock, scan enable and scan input from the chain neighbour
+   * - NAND2x1
+     - q or load
+     - QN, load_n
+   * - OAI21x1
+     - not next
+     - bit, load_n; the NAND2
+   * - NOR2x1
+     - D = rst and (load ? bit : q)
+     - the OAI21, reset_n
+   * - AND2x2 (two)
+     - gated decode
+     - a pointer decode net, QN
+
+The nets are found by the registers that the RTL names: bit is the D net of
+``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load_n is the
+inverse load enable of ``u_arb.applied_q[0]``, which loads on every write
+that passes ARB, and reset_n is the QN of ``u_reset.rst_q2[0]``. Each RRB
+open gate (the driver of ``u_arb.g_rrb[e].u_icg.u_cell`` ENA) takes alloc and
+two pointer decode nets. Gating alloc would add a gate to its late path, so
+two decode nets that meet each of the four gates exactly once are gated
+instead, at those gates' pins only. The decode nets come from ``rrb_ptr_q``
+and arrive early.
+
+The register joins one of the two 2,192-flop chains after the flop of that
+chain nearest the island, so the chains hold 2,193 and 2,192 flops after it.
+It takes that flop's clock leaf and scan enable net, and the clock report
+then counts one more sink.
+
+Routing and checks
+~~~~~~~~~~~~~~~~~~
+
+The script (flow/eco_attach.tcl) reads the base's repaired routed database,
+connects the spares, takes the wires off the nets whose pins changed, and
+routes them again, globally in incremental mode and then in detail. No cell is
+added, removed or moved, and the fill stays. The router can still move some
+neighbouring wires; the frozen check counts them. The final report,
+extraction and GDS run on the result in a flow variant of its own.
+
+Sign-off's frozen table compares the result with the base's routed DEF:
+base layers, pins, pin order and outline unchanged, the clock tree with the
+one added sink, and no change on M8, M9, V7 and V8. files.synth is the new
+RTL's netlist, so equiv and rtl prove the patch. Setup and hold are closed
+with spare cells only.
+
 Budgets
 -------
 
