@@ -13,7 +13,7 @@ source flow/eco_attach_nets.tcl
 
 # SCAN NEIGHBOUR
 # The register joins one of the shortest chains after the chain's flop
-# nearest to the island, and takes that flop's clock and scan enable.
+# nearest to the island, and takes that flop's scan enable.
 proc eco_scan_next {net} {
   set found {}
   set pending [list $net]
@@ -82,8 +82,21 @@ foreach order $chains {
 lassign $best scan_distance scan_flop scan_successor
 lassign $scan_successor next_flop next_si
 set scan_link_net [$next_si getNet]
-set clock_net [eco_net $scan_flop CLK]
 set scan_enable_net [eco_net $scan_flop SE]
+
+# CLOCK
+# The register takes the leaf of applied_q[0], a register of the same loop
+# with a free clock: a leaf behind a clock gate would lose loads.
+set clock_net [eco_net $applied CLK]
+set net $clock_net
+while {[llength [$net getBTerms]] == 0} {
+  set source [[eco_driver $net] getInst]
+  set master [[$source getMaster] getName]
+  if {![regexp {^(CK)?(BUF|INV)} $master]} {
+    error "eco_attach: the clock of applied_q\[0\] passes [$source getName], a $master"
+  }
+  set net [eco_net $source A]
+}
 utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop getName] and [$next_flop getName] ([format %.1f [expr {$scan_distance / 1000.0}]] um away), clock [$clock_net getName]"
 
 # PATCH
@@ -91,7 +104,8 @@ utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop ge
 #   hold   = NAND2(QN, load_n)               q | load
 #   next_n = OAI21(bit, load_n, hold)        ~((bit | load_n) & hold)
 #   D      = NOR2(next_n, reset_n)           rst & (load ? bit : q)
-#   gated  = AND2(decode, QN)                for each decode net chosen
+#   gated  = AND2(decode, QN)                for each of the two decode nets,
+#                                            the second on the AO22
 set touched {}
 proc eco_connect {inst pin net} {
   upvar touched touched
@@ -149,14 +163,21 @@ eco_connect $spare_nor A $next_n
 eco_connect $spare_nor B $reset_n_net
 eco_connect $spare_nor Y $next
 
+# The island's AO22, its second pair left on the tie, is the second AND.
 set index 0
-foreach decode_net [dict keys $gated] and_island $and_islands {
-  set gate [eco_inst spare_${and_island}_and2]
+foreach decode_net [dict keys $gated] {
+  set gated_net [eco_new_net eco_rrb_decode_$index]
+  if {$index == 0} {
+    set gate $spare_and
+    eco_connect $gate A $decode_net
+    eco_connect $gate B $state_n
+  } else {
+    set gate $spare_ao
+    eco_connect $gate A1 $decode_net
+    eco_connect $gate A2 $state_n
+  }
   $gate setDoNotTouch 0
   lappend used $gate
-  set gated_net [eco_new_net eco_rrb_decode_$index]
-  eco_connect $gate A $decode_net
-  eco_connect $gate B $state_n
   eco_connect $gate Y $gated_net
   foreach use [dict get $gated $decode_net] {
     lassign $use open_gate pin

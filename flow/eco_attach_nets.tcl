@@ -143,8 +143,8 @@ if {[llength $candidates] != 1} {
 set load_n_net [lindex $candidates 0]
 
 # SPARES
-# The island nearest the RRB open gates gives the register and its load
-# logic; each decode gate takes the AND2 of the nearest island still free.
+# The island nearest the RRB open gates and the load enable's gate gives
+# every cell of the patch.
 proc eco_centre {insts} {
   set x 0
   set y 0
@@ -168,14 +168,18 @@ proc eco_islands_by_distance {point} {
   return [lmap item [lsort -real -index 0 $islands] {lindex $item 1}]
 }
 
-set centre [eco_centre [concat $open_gates [list $next_gate]]]
+set centre [eco_centre [concat $open_gates [list $next_gate [[eco_driver $bit_net] getInst] [[eco_driver $load_n_net] getInst]]]]
 set islands [eco_islands_by_distance $centre]
 set island [lindex $islands 0]
 set spare_flop [eco_inst spare_${island}_flop]
 set spare_nand [eco_inst spare_${island}_nand2]
 set spare_oai [eco_inst spare_${island}_oai21]
 set spare_nor [eco_inst spare_${island}_nor2]
-set and_islands [lrange $islands 0 [expr {[dict size $gated] - 1}]]
+set spare_and [eco_inst spare_${island}_and2]
+set spare_ao [eco_inst spare_${island}_ao22]
+if {[dict size $gated] != 2} {
+  error "eco_attach: [dict size $gated] decode nets to gate, and an island has two AND gates"
+}
 
 utl::info FLW 920 "eco_attach: alloc [$alloc_net getName], bit [$bit_net getName], load_n [$load_n_net getName], reset_n [$reset_n_net getName]"
-utl::info FLW 921 "eco_attach: decode nets [lmap net [dict keys $gated] {$net getName}] gated, islands $island and $and_islands"
+utl::info FLW 921 "eco_attach: decode nets [lmap net [dict keys $gated] {$net getName}] gated, island $island"
