@@ -6,7 +6,9 @@ the plan alone, by working concrete cases through it. Rows R1 to R10 come from
 the first review and S1 to S4 from the second. Rows T1 to T4 were found while
 the specification was written, by the same method. Rows P1 to P10 come from a
 review of the release 1.2 power grid, against the requirements and the plan
-alone. Each fix is stated in the specification. Severity is high where the
+alone. Rows U1 to U19 come from a review of the release 1.3 spare-cell and
+ECO plans, against the requirements, the specification and the plan alone.
+Each fix is stated in the specification. Severity is high where the
 block hangs or returns wrong data, medium where a budget, the floorplan or a
 stated figure fails, and low where a figure or a statement was only
 imprecise. Every cover is marked planned until its run exists.
@@ -269,3 +271,98 @@ imprecise. Every cover is marked planned until its run exists.
      - None: the floorplan script places each macro by query from the rules,
        and the placed coordinates are in the run records.
      - floorplan check
+   * - U1
+     - The patch gates only the inputs of the four drivers of the RRB key clock-gate enables (specification, No-attach ECO, Patch). If the entry's valid bit, age or lookup id loads from another gate of alloc and the pointer decode, a lookup made while ``no_attach_q`` is 1 opens its entry with the key left there by an older quad C. A later repeat of C then attaches to that entry's id and takes another lookup's result, or waits for an id that is never delivered again.
+     - high
+     - The four gates are found as the drivers of the ENA nets of the RRB key clock gates. In the base netlist each such net is rrb_new of its entry and also feeds the entry's valid, age and mask logic, so gating their decode inputs covers every register that loads on an opening.
+     - equivalence of the ECO netlist with the new RTL (sign-off equiv and rtl, own routed equivalence)
+   * - U2
+     - The spares are RVT x1, and the kit's RVT SS Liberty gives about 35 to 50 ps a stage for NAND2x1, OAI21x1 and NOR2x1 at 40 ps slew and 4 fF. The bit thus reaches the new flop about 85 ps after the D pin of ``u_arb.out_key_q[140]``, and ``load_n`` about 120 ps after its tap, before wire and the SDFHx1 setup of up to about 35 ps, while the block's worst setup slack at SS is +14.5 ps. Both nets lie on ARB's one-cycle arbitrate and merge loop, and their new loads also slow the existing endpoints. The island is chosen as the one nearest the RRB open gates, whose decode and QN inputs are early, and not nearest the drivers of the two late nets.
+     - high
+     - Alloc is not gated; the two pointer decode nets are. The island is the one nearest the centre of the RRB open gates, the next-state gate of applied_q[0] and the drivers of bit and load_n. Timing into the new flop and at out_key_q[140] and applied_q is read before and after the ECO.
+     - sign-off timing on the ECO layout, runs/release_1_3.rst (planned)
+   * - U3
+     - The new flop takes the clock leaf of its chain neighbour (specification, No-attach ECO, Patch), but many registers sit behind a ``tmu_icg`` gate, one per stage group and region (specification, Clocking and modes). If that gate is closed at the edge at which a write passes ARB, ``no_attach_q`` misses the load and attaching stays on. On the gate of an RRB key group it is closed exactly while the bit is set, so the clearing write is lost and attaching stays off until reset.
+     - medium
+     - The register takes the clock leaf of applied_q[0], a free-running register of the same loop, and the script stops if that leaf reaches the clock port through anything but buffers and inverters.
+     - ECO script log, equivalence of the ECO netlist
+   * - U4
+     - The new links are the neighbour's QN into the spare's SI, the spare's QN into the old successor's SI, and the QN of ``u_reset.rst_q2[0]`` through one NOR2 into the spare's D, the shortest new path. The spare's clock can arrive later than the neighbour's by its leaf extension, which the first link loses against the 8 ps hold uncertainty at FF, and a successor on another leaf voids the argument that scan links need no hold buffer (specification, Clock, power and scan). The added sink also delays every register on its leaf, which worsens hold into them, including input port paths with a minimum delay of 0.
+     - medium
+     - Hold is read on the new scan links and on the reset tap after the ECO, and spare buffers of the island are used if one misses.
+     - sign-off timing, hold in func and shift at SS, TT and FF, own flat timing (planned)
+   * - U5
+     - Each chain takes one of eight strips about 26 um wide, and 17,542 flops give six chains of 2,193 and two of 2,192. If neither short chain's strip holds the chosen island, the nearest flop of a short chain lies a strip or more away, and stretching its leaf net that far raises the clock slew at the leaf's pins (sign-off's limit is 60 ps at TT on ASAP7) and delays all its registers. If the leaf also clocks ingress or return port registers of the north band, the 30 ps port balance and the mean that the port budgets count from move too.
+     - medium
+     - The clock no longer follows the chain neighbour (U3), so the chain only sets the scan link, which may cross leaves and is checked for hold (U4).
+     - clock report and shift hold on the ECO layout (planned)
+   * - U6
+     - The patch finds its taps by RTL register names, and the base netlist may not hold them in that form. ``applied_q[0]`` is a counter bit with a reset, which synthesis can build as an XOR with the enable so that no inverse load net exists, and ``out_key_q[140]`` carries a write's u bit 44 on its D net only if that register loads on writes. The net called ``reset_n`` is the QN of ``rst_q2[0]``, high during reset only if the flop holds ``rst_q2`` true, which the NOR2 depends on, and clone 0 may belong to a region far from ARB.
+     - medium
+     - The script finds each tap by structure and stops on any mismatch: an AO33 at applied_q[0], exactly one candidate for load_n, one net common to the four open gates, decode nets that meet each gate once. The reset tap is the QN of rst_q2[0], whose polarity the equivalence proves.
+     - ECO script log, equivalence of the ECO netlist
+   * - U7
+     - The base RTL is rtl/ with the no-attach patch taken back out (specification, No-attach ECO, Base), so a later edit to ``tmu_arb`` outside the patch's lines, or to any other RTL file, enters the base or makes the reverse patch fail or apply with fuzz. The base layout also follows the flow, and this release changes the flow's extraction for the flat timing hold miss (change request, Also in this release), which moves the base's repair. A base recorded before that fix, or built with another tool version or thread count, gives a routed DEF other than the one whose sha256 is recorded, and the frozen check then compares with a base that was never recorded.
+     - medium
+     - make checks the base RTL copy against the sha256 of each file at release 1.2 (eco/base_rtl.sha256), and the base netlist is compared with release 1.2's byte for byte. The base is recorded after the extraction fix, with its DEF's sha256.
+     - make signoff from a clean clone (planned)
+   * - U8
+     - The specification states the frozen table only in words (No-attach ECO, Routing and checks). Sign-off's keep names are base_layers, pins, pin_order, outline and clock_tree, its except takes names as the failure prints them, a name that matches nothing fails, and a wildcard such as spare* would also hide a moved spare from base_layers. The start must be the DEF written from the very database that the ECO reads, after the base's timing ECO and fill, or base_layers counts the timing ECO's buffers and the fill as changes. With layers set to M8, M9, V7 and V8, which carry no signals, that part cannot fail on the patch.
+     - medium
+     - The configuration carries the [frozen] table with the one added sink under except, as the failure names it.
+     - frozen in make signoff (planned)
+   * - U9
+     - The chain that takes the flop goes from 2,192 to 2,193 flops, an even length to an odd one, so with QN-only scan flops it now passes its data inverted (interface specification, Test ports) where the base's did not. A flush that takes chain order and polarity from the base's stitch, and not from the ECO netlist, fails or checks the wrong chain. The specification's figure of 17,542 flops becomes 17,543, with seven chains of 2,193.
+     - medium
+     - The flush derives order and polarity from the ECO's routed netlist, and the specification gives 17,543 flops after the ECO.
+     - own scan simulation on the ECO layout (planned)
+   * - U10
+     - Spares are created after global placement (specification, Spare cells), the point at which the closing notes' scan script stitches by location (closing notes, Scan), and chains are reordered leaf by leaf after the tree. If either script takes every SDFHx1, the 60 spare flops join the chains and the tree, and the base loses release 1.2's chain lengths and sink count.
+     - medium
+     - Spares are created after the stitch, and the stitch, reorder, floorplan check and flush leave out a spare flop whose scan input is on its island's tie net.
+     - own checks on the base layout
+   * - U11
+     - The used SDFHx1 keeps its spare name, since a rename would show in base_layers as one cell removed and one added, so equiv and rtl must pair it with ``no_attach_q`` by function. The other 59 spare flops, with clock and D on a tie, have no counterpart in files.synth, and in equiv any point left undecided fails. The specification's Routing and checks also omits the own equivalence of the routed netlist that the change request asks for.
+     - medium
+     - None beyond the runs: the base's sign-off run shows whether idle spares stay out of the proofs.
+     - sign-off equiv and rtl on the base and on the ECO layout
+   * - U12
+     - The change request asks for a whole sign-off run on the base, open on the four audit-bound rows only, but the specification gives it no configuration. With the release configuration, rtl fails because the layout is older than the RTL (sign-off help, equiv and rtl), and bench, gatesim and coverage fail on the new ``no_attach`` cases that the base lacks.
+     - medium
+     - A base configuration names the base RTL copy, the base netlist and the bench runs without no_attach (signoff/gelada_tmu_base.toml).
+     - the base's sign-off run
+   * - U13
+     - The ECO routes the changed nets by incremental global and detailed routing (specification, No-attach ECO, Routing and checks), and the closing notes (ECOs) say this router also moves neighbours and the clock trunks. The change request asks that every other wire be held where the tools allow it, and the closing notes give a way that did so (held nets made special in a session from the DEF, the changed nets routed and spliced back). Moved clock trunks also shift latency and skew across the block.
+     - medium
+     - None in this release: the changed nets are routed incrementally, and the frozen check's nets_rerouted and the changed layers are recorded.
+     - frozen figures in runs/release_1_3.rst (planned)
+   * - U14
+     - The patch takes a second AND2x2 from the next island, at least 26 um away, because each island holds one. The island's AO22x1 with its B pair left on the tie-low already is an AND2, so the patch fits one island. Its outputs drive clock-gate enables, which are timed against a gate clock that arrives early (specification, Clocking and modes).
+     - low
+     - The island's AO22x1, its second pair on the tie, is the second AND, so the patch takes one island.
+     - ECO script
+   * - U15
+     - The 18 um reach adds 2.5 um to the 15 um of an undisturbed hexagonal grid, but islands displaced by macros and halos can lie further, and the change request asks for about 15 um with the largest distance measured. The claim that the distance costs a patch a few ps counts only wire, while a patch net runs from its source to the island and back to its load, and each RVT x1 stage costs about 35 to 50 ps at SS.
+     - low
+     - The specification gives the measured reach for each kind from the own check.
+     - own spare check
+   * - U16
+     - The used gates and the tie net are dont_touch in the base. The ECO has to clear that before it rewires their pins, and once cleared, or on the used flop that never had it, a repair step in the ECO's flow variant may resize or buffer them, which fails base_layers.
+     - low
+     - dont_touch is cleared only on the cells and nets edited and set again after, and the ECO variant runs no repair.
+     - frozen figures cells_resized and cells_added (planned)
+   * - U17
+     - One TIELOx1 holds every spare input of its island, 30 pins in all (two on each of six two-input gates, three on each of AOI21 and OAI21, four on AO22, one on each of four inverters and buffers, four on the SDFHx1). The kit's Liberty sets no limit on TIELOx1, but sign-off's electrical item reads the SDC's max_fanout where one is set.
+     - low
+     - None: neither the SDC nor the kit's Liberty sets a fanout limit on the tie cells.
+     - sign-off electrical on the base layout
+   * - U18
+     - The ECO's GDS is streamed in a flow variant of its own (specification, No-attach ECO, Routing and checks). If its DEF comes from a scratch session in another folder, as the held-wire method of U13 does, the closing notes (ECOs) say the GDS loses its signal vias with warnings only.
+     - low
+     - The GDS is streamed by the flow variant's own stage from its results folder.
+     - sign-off drc and lvs on the ECO layout (planned)
+   * - U19
+     - The specification's Status still reads "at commit COMMIT", its Spare cells part gives no starting utilization with and without the spares that the change request asks for, and its Regions still give the first outline's coordinates, so the islands' places beside ARB and the tag row cannot be read from it.
+     - low
+     - Commit, utilizations and the release outline's regions go into the specification.
+     - reading at the release commit
