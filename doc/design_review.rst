@@ -6,8 +6,9 @@ the plan alone, by working concrete cases through it. Rows R1 to R10 come from
 the first review and S1 to S4 from the second. Rows T1 to T4 were found while
 the specification was written, by the same method. Rows P1 to P10 come from a
 review of the release 1.2 power grid, against the requirements and the plan
-alone. Rows U1 to U19 come from a review of the release 1.3 spare-cell and
-ECO plans, against the requirements, the specification and the plan alone.
+alone. Row A1 is the finding behind the one RTL change after the freeze.
+Rows U1 to U19 come from a review of the release 1.3 spare-cell and ECO
+plans, against the requirements, the specification and the plan alone.
 Each fix is stated in the specification. Severity is high where the
 block hangs or returns wrong data, medium where a budget, the floorplan or a
 stated figure fails, and low where a figure or a statement was only
@@ -271,6 +272,19 @@ imprecise. Every cover is marked planned until its run exists.
      - None: the floorplan script places each macro by query from the rules,
        and the placed coordinates are in the run records.
      - floorplan check
+   * - A1
+     - A quad attaches to an open RRB entry and ARB writes the requester table
+       from its output register. This is safe only while the 6-cycle window
+       keeps that write at least 4 cycles ahead of RET's read of the id, which
+       the late repeats of the merges run argue for mutant 94 but no proof
+       covers. A cluster case that the bench missed would return a result to a
+       port that did not ask for it, and the block had no way to stop
+       attaching.
+     - high
+     - Descriptor-write bit 44, ``no_attach``, switches attaching off for the
+       whole block (interface specification, Descriptor fields; register
+       ``no_attach_q`` in ``tmu_arb``). The RTL change is commit 2156c8f.
+     - bench run no_attach on the RTL and on the netlists, make no-attach-bad
    * - U1
      - The patch gates only the inputs of the four drivers of the RRB key clock-gate enables (specification, No-attach ECO, Patch). If the entry's valid bit, age or lookup id loads from another gate of alloc and the pointer decode, a lookup made while ``no_attach_q`` is 1 opens its entry with the key left there by an older quad C. A later repeat of C then attaches to that entry's id and takes another lookup's result, or waits for an id that is never delivered again.
      - high

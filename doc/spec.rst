@@ -896,9 +896,11 @@ off the enables of the return clock gates, whose clocks arrive 170 to 180 ps
 before the port budget's reference. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
-The RTL has changed once after the freeze, at commit COMMIT, in ``tmu_arb``
+The RTL has changed once after the freeze, at commit 2156c8f, in ``tmu_arb``
 only, to add the ``no_attach`` defeature bit (see Arbitration, merge and
 attach). Attaching is safe only while the 6-cycle RRB window keeps the
 requester-table write ahead of RET's read of that id, as argued for mutant 94
 in the verification note (Mutant survivors). No proof covers that argument, so
-a production block carries a bit to switch attaching off.
+a production block carries a bit to switch attaching off (design review,
+row A1). The change enters the layout by the metal-only ECO above (No-attach
+ECO), on a base that keeps release 1.2's RTL.
