@@ -720,7 +720,10 @@ builder stops on a dont_touch register, so they are kept off the tree by
 their tied clock pins instead. No spare is on a scan chain or a clock net in
 the base. The spares are created in a scripted step after global placement
 (flow/spares.tcl) and legalized with the rest of the cells. They add
-109 um2 to the placed cell area.
+109 um2 to the cell area. After detailed placement the base's cells and
+macros take 15,863 um2 of the 28,785 um2 core (55.1%), and 15,754 um2
+(54.7%) without the spares. In the routed base every row point lies within
+17.1 um of a cell of each kind.
 
 No-attach ECO
 -------------
@@ -743,9 +746,11 @@ Patch
 ~~~~~
 
 Synthesis of the new RTL gives ``no_attach_q`` a next-state gate and one more
-input on the RRB open gates. The patch maps the same logic onto spare cells
-of one island, the one nearest the RRB open gates, and one AND2 of the next
-island:
+input on the RRB open gates. The patch maps the same logic onto seven spare
+cells of one island, the one nearest the RRB open gates, the next-state gate
+of ``applied_q[0]`` and the drivers of the tapped nets. The spare flop holds
+the inverse of the next state, so that the data bit, which arrives last,
+passes one gate, and its QN is ``no_attach_q`` itself:
 
 .. list-table::
    :header-rows: 1
@@ -755,25 +760,32 @@ island:
      - output
      - inputs
    * - SDFHx1
-     - QN, attaching allowed
-     - D below; clock, scan enable and scan input from the chain neighbour
-   * - NAND2x1
-     - q or load
-     - QN, load_n
-   * - OAI21x1
-     - not next
-     - bit, load_n; the NAND2
+     - QN = ``no_attach_q``
+     - D below; clock of ``applied_q[0]``; scan enable and scan input from
+       the chain neighbour
    * - NOR2x1
-     - D = rst and (load ? bit : q)
-     - the OAI21, reset_n
-   * - AND2x2 (two)
+     - held = not (q or load)
+     - QN, load
+   * - AOI21x1
+     - keep = (q or load) and rst
+     - held on both A inputs, reset_n
+   * - OAI21x1
+     - D = not (rst and (load ? bit : q))
+     - bit, load_n; keep
+   * - INVx1
+     - open = attaching allowed
+     - QN
+   * - AND2x2, AO22x1
      - gated decode
-     - a pointer decode net, QN
+     - a pointer decode net and open (the AO22's second pair stays on the
+       tie)
 
 The nets are found by the registers that the RTL names: bit is the D net of
-``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load_n is the
-inverse load enable of ``u_arb.applied_q[0]``, which loads on every write
-that passes ARB, and reset_n is the QN of ``u_reset.rst_q2[0]``. Each RRB
+``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load and load_n
+are the load enable of ``u_arb.applied_q[0]``, which loads on every write
+that passes ARB, and its inverse, and reset_n is the QN of
+``u_reset.rst_q2[0]``. The script stops when any of them is not found in
+exactly the expected form. Each RRB
 open gate (the driver of ``u_arb.g_rrb[e].u_icg.u_cell`` ENA) takes alloc and
 two pointer decode nets. Gating alloc would add a gate to its late path, so
 two decode nets that meet each of the four gates exactly once are gated
@@ -781,9 +793,11 @@ instead, at those gates' pins only. The decode nets come from ``rrb_ptr_q``
 and arrive early.
 
 The register joins one of the two 2,192-flop chains after the flop of that
-chain nearest the island, so the chains hold 2,193 and 2,192 flops after it.
-It takes that flop's clock leaf and scan enable net, and the clock report
-then counts one more sink.
+chain nearest the island, so the chains hold 2,193 and 2,192 flops after it,
+17,543 in all. It takes that flop's scan enable net. Its clock is the leaf
+of ``applied_q[0]``, a free-running register of the same loop, since a leaf
+behind a clock gate would lose loads, and the clock report then counts one
+more sink.
 
 Routing and checks
 ~~~~~~~~~~~~~~~~~~

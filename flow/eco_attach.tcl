@@ -100,11 +100,13 @@ while {[llength [$net getBTerms]] == 0} {
 utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop getName] and [$next_flop getName] ([format %.1f [expr {$scan_distance / 1000.0}]] um away), clock [$clock_net getName]"
 
 # PATCH
-# no_attach_q is the spare flop, whose output is QN (attaching allowed):
-#   hold   = NAND2(QN, load_n)               q | load
-#   next_n = OAI21(bit, load_n, hold)        ~((bit | load_n) & hold)
-#   D      = NOR2(next_n, reset_n)           rst & (load ? bit : q)
-#   gated  = AND2(decode, QN)                for each of the two decode nets,
+# The spare flop holds the inverse of the next state, so that the late bit
+# passes one gate and QN is no_attach_q itself:
+#   held   = NOR2(QN, load)                  ~(q | load)
+#   keep   = AOI21(held, held, reset_n)      (q | load) & rst
+#   D      = OAI21(bit, load_n, keep)        ~(rst & (load ? bit : q))
+#   open_n = INVx1(QN)                       attaching allowed
+#   gated  = AND2(decode, open_n)            for each of the two decode nets,
 #                                            the second on the AO22
 set touched {}
 proc eco_connect {inst pin net} {
@@ -136,48 +138,51 @@ proc eco_new_net {name} {
 
 global_route -start_incremental
 
-set state_n [eco_new_net eco_no_attach_qn]
-set hold [eco_new_net eco_no_attach_hold]
+set state [eco_new_net eco_no_attach_q]
+set held [eco_new_net eco_no_attach_held]
+set keep [eco_new_net eco_no_attach_keep]
 set next_n [eco_new_net eco_no_attach_next_n]
-set next [eco_new_net eco_no_attach_next]
-set used [list $spare_flop $spare_nand $spare_oai $spare_nor]
+set open_n [eco_new_net eco_no_attach_open]
+set used [list $spare_flop $spare_nor $spare_aoi $spare_oai $spare_inv]
 foreach inst $used {
   $inst setDoNotTouch 0
 }
 
-eco_connect $spare_flop QN $state_n
-eco_connect $spare_flop D $next
+eco_connect $spare_flop QN $state
+eco_connect $spare_flop D $next_n
 eco_connect $spare_flop CLK $clock_net
 eco_connect $spare_flop SE $scan_enable_net
 eco_connect $spare_flop SI $scan_link_net
-eco_connect $next_flop SI $state_n
+eco_connect $next_flop SI $state
 
-eco_connect $spare_nand A $state_n
-eco_connect $spare_nand B $load_n_net
-eco_connect $spare_nand Y $hold
+eco_connect $spare_nor A $state
+eco_connect $spare_nor B $load_net
+eco_connect $spare_nor Y $held
+eco_connect $spare_aoi A1 $held
+eco_connect $spare_aoi A2 $held
+eco_connect $spare_aoi B $reset_n_net
+eco_connect $spare_aoi Y $keep
 eco_connect $spare_oai A1 $bit_net
 eco_connect $spare_oai A2 $load_n_net
-eco_connect $spare_oai B $hold
+eco_connect $spare_oai B $keep
 eco_connect $spare_oai Y $next_n
-eco_connect $spare_nor A $next_n
-eco_connect $spare_nor B $reset_n_net
-eco_connect $spare_nor Y $next
+eco_connect $spare_inv A $state
+eco_connect $spare_inv Y $open_n
 
 # The island's AO22, its second pair left on the tie, is the second AND.
 set index 0
 foreach decode_net [dict keys $gated] {
   set gated_net [eco_new_net eco_rrb_decode_$index]
-  if {$index == 0} {
-    set gate $spare_and
-    eco_connect $gate A $decode_net
-    eco_connect $gate B $state_n
-  } else {
-    set gate $spare_ao
-    eco_connect $gate A1 $decode_net
-    eco_connect $gate A2 $state_n
-  }
+  set gate [expr {$index == 0 ? $spare_and : $spare_ao}]
   $gate setDoNotTouch 0
   lappend used $gate
+  if {$index == 0} {
+    eco_connect $gate A $decode_net
+    eco_connect $gate B $open_n
+  } else {
+    eco_connect $gate A1 $decode_net
+    eco_connect $gate A2 $open_n
+  }
   eco_connect $gate Y $gated_net
   foreach use [dict get $gated $decode_net] {
     lassign $use open_gate pin

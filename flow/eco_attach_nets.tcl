@@ -128,19 +128,24 @@ dict for {pin net} [eco_inputs $next_gate] {
   dict lappend terms [string index $pin 0] $net
 }
 set hold_term [expr {$applied_qn in [dict get $terms A] ? "B" : "A"}]
-set other_term [expr {$hold_term eq "A" ? "B" : "A"}]
-set candidates {}
-foreach net [dict get $terms $hold_term] {
-  # the reset is in both terms, and q is an inverter of the register's QN
-  if {$net in [dict get $terms $other_term]} continue
+set load_term [expr {$hold_term eq "A" ? "B" : "A"}]
+proc eco_one {nets what} {
+  if {[llength $nets] != 1} {
+    error "eco_attach: [llength $nets] candidates for $what of applied_q\[0\]"
+  }
+  return [lindex $nets 0]
+}
+# the reset is in both terms, and q is an inverter of the register's QN
+set load_n_net [eco_one [lmap net [dict get $terms $hold_term] {
+  if {$net in [dict get $terms $load_term]} continue
   set source [[eco_driver $net] getInst]
   if {[string match INV* [[$source getMaster] getName]] && [dict values [eco_inputs $source]] eq [list $applied_qn]} continue
-  lappend candidates $net
-}
-if {[llength $candidates] != 1} {
-  error "eco_attach: [llength $candidates] candidates for the inverse load enable of applied_q\[0\]"
-}
-set load_n_net [lindex $candidates 0]
+  set net
+}] "the inverse load enable"]
+set load_net [eco_one [lmap net [dict get $terms $load_term] {
+  if {$net in [dict get $terms $hold_term] || $net eq $applied_qn} continue
+  set net
+}] "the load enable"]
 
 # SPARES
 # The island nearest the RRB open gates and the load enable's gate gives
@@ -172,14 +177,15 @@ set centre [eco_centre [concat $open_gates [list $next_gate [[eco_driver $bit_ne
 set islands [eco_islands_by_distance $centre]
 set island [lindex $islands 0]
 set spare_flop [eco_inst spare_${island}_flop]
-set spare_nand [eco_inst spare_${island}_nand2]
 set spare_oai [eco_inst spare_${island}_oai21]
 set spare_nor [eco_inst spare_${island}_nor2]
+set spare_aoi [eco_inst spare_${island}_aoi21]
+set spare_inv [eco_inst spare_${island}_inv1]
 set spare_and [eco_inst spare_${island}_and2]
 set spare_ao [eco_inst spare_${island}_ao22]
 if {[dict size $gated] != 2} {
   error "eco_attach: [dict size $gated] decode nets to gate, and an island has two AND gates"
 }
 
-utl::info FLW 920 "eco_attach: alloc [$alloc_net getName], bit [$bit_net getName], load_n [$load_n_net getName], reset_n [$reset_n_net getName]"
+utl::info FLW 920 "eco_attach: alloc [$alloc_net getName], bit [$bit_net getName], load [$load_net getName], load_n [$load_n_net getName], reset_n [$reset_n_net getName]"
 utl::info FLW 921 "eco_attach: decode nets [lmap net [dict keys $gated] {$net getName}] gated, island $island"

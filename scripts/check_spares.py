@@ -15,6 +15,7 @@ KINDS = {
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
 ROW = re.compile(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", re.M)
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SAMPLE_UM = 0.5
 BAND_UM = 25.0
 ROW_HEIGHT_UM = 0.27
@@ -80,6 +81,7 @@ def main():
         return 2
 
     faults = []
+    logic = [component for component in components if not PHYSICAL.match(component[1])]
     places = {kind: [] for kind in KINDS}
     cells = 0
     for name, master, x, y in components:
@@ -95,7 +97,7 @@ def main():
         places[kind].append((x, y))
         cells += 1
 
-    print(f"spares: {cells} cells of {len(components)} placed ({100.0 * cells / len(components):.2f}%), "
+    print(f"spares: {cells} cells of {len(logic)} placed logic cells ({100.0 * cells / len(logic):.2f}%), "
           f"{args.islands} islands expected")
     print(f"{'kind':8} {'cell':9} {'count':>5} {'reach um':>9}  farthest row point")
     for kind, cell in KINDS.items():
