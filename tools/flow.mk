@@ -206,6 +206,7 @@ $(FINAL_DONE): $(ECO_DONE) flow/eco_attach.tcl flow/eco_attach_nets.tcl
 	  ECO_BASE_ODB=$(abspath $(ORFS_RESULTS)/6_final.odb)
 	grep -q "eco_attach: .* nets routed again" $(FINAL_LOGS)/6_eco_attach.log
 	test ! -s $(FINAL_REPORTS)/6_eco_attach_drc.rpt || (echo "the ECO route left violations"; exit 1)
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(ORFS_FINAL) do-6_report do-gds
 	grep -q "No orphan cells" $(FINAL_LOGS)/6_1_merge.log
 	head -4 $(FINAL_REPORTS)/6_final_timing.rpt
