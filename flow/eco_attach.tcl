@@ -100,14 +100,14 @@ while {[llength [$net getBTerms]] == 0} {
 utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop getName] and [$next_flop getName] ([format %.1f [expr {$scan_distance / 1000.0}]] um away), clock [$clock_net getName]"
 
 # PATCH
-# The spare flop holds the inverse of the next state, so that the late bit
-# passes one gate and QN is no_attach_q itself:
-#   held   = NOR2(QN, load)                  ~(q | load)
-#   keep   = AOI21(held, held, reset_n)      (q | load) & rst
-#   D      = OAI21(bit, load_n, keep)        ~(rst & (load ? bit : q))
-#   open_n = INVx1(QN)                       attaching allowed
-#   gated  = AND2(decode, open_n)            for each of the two decode nets,
-#                                            the second on the AO22
+# The spare flop holds no_attach_q as the RTL does, and the late bit passes
+# one gate, the AO22:
+#   load_go = NOR2(load_n, reset_n)          load & rst
+#   hold_go = AOI21(load, load, reset_n)     ~load & rst
+#   q       = INVx1(QN)
+#   D       = AO22(bit, load_go, q, hold_go) rst & (load ? bit : q)
+#   gated   = AND2(decode, QN)               first decode net
+#   gated   = INVx4(NAND2(decode, QN))       second decode net
 set touched {}
 proc eco_connect {inst pin net} {
   upvar touched touched
@@ -138,57 +138,55 @@ proc eco_new_net {name} {
 
 global_route -start_incremental
 
+set state_n [eco_new_net eco_no_attach_qn]
 set state [eco_new_net eco_no_attach_q]
-set held [eco_new_net eco_no_attach_held]
-set keep [eco_new_net eco_no_attach_keep]
-set next_n [eco_new_net eco_no_attach_next_n]
-set open_n [eco_new_net eco_no_attach_open]
-set used [list $spare_flop $spare_nor $spare_aoi $spare_oai $spare_inv]
+set load_go [eco_new_net eco_no_attach_load]
+set hold_go [eco_new_net eco_no_attach_hold]
+set next [eco_new_net eco_no_attach_next]
+set used [list $spare_flop $spare_nor $spare_aoi $spare_inv $spare_ao $spare_and $spare_nand $spare_inv4]
 foreach inst $used {
   $inst setDoNotTouch 0
 }
 
-eco_connect $spare_flop QN $state
-eco_connect $spare_flop D $next_n
+eco_connect $spare_flop QN $state_n
+eco_connect $spare_flop D $next
 eco_connect $spare_flop CLK $clock_net
 eco_connect $spare_flop SE $scan_enable_net
 eco_connect $spare_flop SI $scan_link_net
-eco_connect $next_flop SI $state
+eco_connect $next_flop SI $state_n
 
-eco_connect $spare_nor A $state
-eco_connect $spare_nor B $load_net
-eco_connect $spare_nor Y $held
-eco_connect $spare_aoi A1 $held
-eco_connect $spare_aoi A2 $held
+eco_connect $spare_nor A $load_n_net
+eco_connect $spare_nor B $reset_n_net
+eco_connect $spare_nor Y $load_go
+eco_connect $spare_aoi A1 $load_net
+eco_connect $spare_aoi A2 $load_net
 eco_connect $spare_aoi B $reset_n_net
-eco_connect $spare_aoi Y $keep
-eco_connect $spare_oai A1 $bit_net
-eco_connect $spare_oai A2 $load_n_net
-eco_connect $spare_oai B $keep
-eco_connect $spare_oai Y $next_n
-eco_connect $spare_inv A $state
-eco_connect $spare_inv Y $open_n
+eco_connect $spare_aoi Y $hold_go
+eco_connect $spare_inv A $state_n
+eco_connect $spare_inv Y $state
+eco_connect $spare_ao A1 $bit_net
+eco_connect $spare_ao A2 $load_go
+eco_connect $spare_ao B1 $state
+eco_connect $spare_ao B2 $hold_go
+eco_connect $spare_ao Y $next
 
-# The island's AO22, its second pair left on the tie, is the second AND.
-set index 0
-foreach decode_net [dict keys $gated] {
-  set gated_net [eco_new_net eco_rrb_decode_$index]
-  set gate [expr {$index == 0 ? $spare_and : $spare_ao}]
-  $gate setDoNotTouch 0
-  lappend used $gate
-  if {$index == 0} {
-    eco_connect $gate A $decode_net
-    eco_connect $gate B $open_n
-  } else {
-    eco_connect $gate A1 $decode_net
-    eco_connect $gate A2 $open_n
-  }
-  eco_connect $gate Y $gated_net
+lassign [dict keys $gated] first_decode second_decode
+set first_gated [eco_new_net eco_rrb_decode_0]
+set second_gated_n [eco_new_net eco_rrb_decode_n_1]
+set second_gated [eco_new_net eco_rrb_decode_1]
+eco_connect $spare_and A $first_decode
+eco_connect $spare_and B $state_n
+eco_connect $spare_and Y $first_gated
+eco_connect $spare_nand A $second_decode
+eco_connect $spare_nand B $state_n
+eco_connect $spare_nand Y $second_gated_n
+eco_connect $spare_inv4 A $second_gated_n
+eco_connect $spare_inv4 Y $second_gated
+foreach {decode_net gated_net} [list $first_decode $first_gated $second_decode $second_gated] {
   foreach use [dict get $gated $decode_net] {
     lassign $use open_gate pin
     eco_connect $open_gate $pin $gated_net
   }
-  incr index
 }
 foreach inst $used {
   $inst setDoNotTouch 1

@@ -177,14 +177,15 @@ set centre [eco_centre [concat $open_gates [list $next_gate [[eco_driver $bit_ne
 set islands [eco_islands_by_distance $centre]
 set island [lindex $islands 0]
 set spare_flop [eco_inst spare_${island}_flop]
-set spare_oai [eco_inst spare_${island}_oai21]
 set spare_nor [eco_inst spare_${island}_nor2]
 set spare_aoi [eco_inst spare_${island}_aoi21]
 set spare_inv [eco_inst spare_${island}_inv1]
-set spare_and [eco_inst spare_${island}_and2]
 set spare_ao [eco_inst spare_${island}_ao22]
+set spare_and [eco_inst spare_${island}_and2]
+set spare_nand [eco_inst spare_${island}_nand2]
+set spare_inv4 [eco_inst spare_${island}_inv4]
 if {[dict size $gated] != 2} {
-  error "eco_attach: [dict size $gated] decode nets to gate, and an island has two AND gates"
+  error "eco_attach: [dict size $gated] decode nets to gate, and the patch gates two"
 }
 
 utl::info FLW 920 "eco_attach: alloc [$alloc_net getName], bit [$bit_net getName], load [$load_net getName], load_n [$load_n_net getName], reset_n [$reset_n_net getName]"
