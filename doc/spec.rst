@@ -746,11 +746,11 @@ Patch
 ~~~~~
 
 Synthesis of the new RTL gives ``no_attach_q`` a next-state gate and one more
-input on the RRB open gates. The patch maps the same logic onto seven spare
+input on the RRB open gates. The patch maps the same logic onto eight spare
 cells of one island, the one nearest the RRB open gates, the next-state gate
 of ``applied_q[0]`` and the drivers of the tapped nets. The spare flop holds
-the inverse of the next state, so that the data bit, which arrives last,
-passes one gate, and its QN is ``no_attach_q`` itself:
+``no_attach_q`` in the RTL's polarity, and the data bit, which arrives last,
+passes one gate:
 
 .. list-table::
    :header-rows: 1
@@ -760,25 +760,27 @@ passes one gate, and its QN is ``no_attach_q`` itself:
      - output
      - inputs
    * - SDFHx1
-     - QN = ``no_attach_q``
+     - QN = not ``no_attach_q``
      - D below; clock of ``applied_q[0]``; scan enable and scan input from
        the chain neighbour
    * - NOR2x1
-     - held = not (q or load)
-     - QN, load
+     - load and rst
+     - load_n, reset_n
    * - AOI21x1
-     - keep = (q or load) and rst
-     - held on both A inputs, reset_n
-   * - OAI21x1
-     - D = not (rst and (load ? bit : q))
-     - bit, load_n; keep
+     - not load and rst
+     - load on both A inputs, reset_n
    * - INVx1
-     - open = attaching allowed
+     - q
      - QN
-   * - AND2x2, AO22x1
-     - gated decode
-     - a pointer decode net and open (the AO22's second pair stays on the
-       tie)
+   * - AO22x1
+     - D = rst and (load ? bit : q)
+     - bit and the NOR2; q and the AOI21
+   * - AND2x2
+     - first gated decode
+     - a pointer decode net, QN
+   * - NAND2x1, INVx4
+     - second gated decode
+     - the other decode net, QN
 
 The nets are found by the registers that the RTL names: bit is the D net of
 ``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load and load_n
