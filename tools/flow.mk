@@ -32,6 +32,12 @@ ORFS_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/base
 ORFS_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/base
 ORFS_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/base
 ECO_DONE = $(ORFS_RESULTS)/6_eco.done
+# The no-attach ECO's flow variant, whose layout the final checks judge
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/$(FINAL_VARIANT)
+FINAL_DONE = $(FINAL_RESULTS)/6_final.done
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
@@ -192,11 +198,6 @@ eco-run: $(ECO_DONE)
 # NO-ATTACH ECO
 # A metal-only change on the base's repaired database, in a flow variant of
 # its own, whose final report, extraction and GDS come from the stock stages.
-FINAL_VARIANT = eco
-FINAL_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_DONE = $(FINAL_RESULTS)/6_final.done
 ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
 
 $(FINAL_DONE): $(ECO_DONE) flow/eco_attach.tcl flow/eco_attach_nets.tcl
