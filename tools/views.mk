@@ -93,3 +93,21 @@ views-check-bad: $(VIEWS) $(VIEWS_MANIFEST) scripts/check_views.py tests/cases/l
 	  test $$? -eq 2 && grep "cannot check: .*cut_FF.lib" $(BUILD)/tests/cut_liberty.log
 	$(VIEWS_CHECK) --lef $(BUILD)/tests/missing.lef > $(BUILD)/tests/missing_lef.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_lef.log
+
+# ABSTRACT AGAINST THE BASE
+# A metal-only ECO moves no pin and no supply column, so the abstract of the
+# base's layout must equal the ECO's but for the stamp. The comparison must
+# fail on an abstract with one pin on the wrong edge.
+VIEWS_BASE_DIR = $(BUILD)/views_base
+
+views-lef-compare: $(VIEWS_DIR)/gelada_tmu.lef
+	$(MAKE) --no-print-directory $(VIEWS_BASE_DIR)/gelada_tmu.lef VIEWS_DIR=$(VIEWS_BASE_DIR) FINAL_RESULTS=$(ORFS_RESULTS)
+	grep -v '^#' $(VIEWS_BASE_DIR)/gelada_tmu.lef > $(VIEWS_BASE_DIR)/base_unstamped.lef
+	grep -v '^#' $(VIEWS_DIR)/gelada_tmu.lef > $(VIEWS_BASE_DIR)/eco_unstamped.lef
+	diff $(VIEWS_BASE_DIR)/base_unstamped.lef $(VIEWS_BASE_DIR)/eco_unstamped.lef > $(VIEWS_BASE_DIR)/lef.diff \
+	  || (head -20 $(VIEWS_BASE_DIR)/lef.diff; exit 1)
+	@echo "views-lef-compare: the ECO's abstract equals the base's ($$(wc -l < $(VIEWS_BASE_DIR)/eco_unstamped.lef) lines)"
+
+views-lef-compare-bad: views-lef-compare tests/cases/lef_pin_wrong_edge.py
+	python3 tests/cases/lef_pin_wrong_edge.py $(VIEWS_BASE_DIR)/eco_unstamped.lef $(VIEWS_BASE_DIR)/eco_wrong_edge.lef
+	! diff -q $(VIEWS_BASE_DIR)/base_unstamped.lef $(VIEWS_BASE_DIR)/eco_wrong_edge.lef
