@@ -309,7 +309,7 @@ scan-sim-bad: $(SCAN_NETLIST) scripts/scan_shift.py scripts/cell_models.py tb/sc
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(SCAN_DIR)/missing.log
 
 # HAND-OFF VIEWS
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-lef-compare views-lef-compare-bad
 
 include tools/views.mk
 
