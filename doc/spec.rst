@@ -611,7 +611,8 @@ mean arrival at every corner.
 Signals use M1 to M7. The power grid is given under Power grid below.
 
 Scan uses 8 chains of equal length within one flop, 2,192 or 2,193 flops each
-at 17,542 flops. Each chain takes one of eight strips from west to east and
+at 17,542 flops in the base and 17,543 after the no-attach ECO, which puts
+its register on chain 6 (see No-attach ECO). Each chain takes one of eight strips from west to east and
 is stitched by placement, and once the clock tree is built its flops are put
 in order leaf by leaf along the same path, so that a scan link rarely crosses
 leaves and needs no hold buffer. Chain inputs and outputs are on the south
