@@ -160,7 +160,7 @@ FINAL_CHECKS = fpcheck "spares-check SPARES_DEF=$(FINAL_RESULTS)/6_final.def" cl
   "stall-report REPORT_ODB=$(FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef" \
   "scan-sim SCAN_ODB=$(FINAL_RESULTS)/6_final.odb" hold-classes equivalence \
   "equivalence EQ_ODB=$(ORFS_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_base" \
-  "equivalence EQ_ODB=$(FINAL_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_final EQ_REF=rtl"
+  "equivalence EQ_ODB=$(FINAL_RESULTS)/6_final.odb EQ_DIR=$(EQ_DIR)_final EQ_REF=rtl EQ_NAMES=$(FINAL_RESULTS)/6_eco_registers.txt"
 
 signoff: $(FINAL_DONE)
 	@failed=""; \

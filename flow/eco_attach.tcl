@@ -106,8 +106,9 @@ utl::info FLW 923 "eco_attach: [$spare_flop getName] goes between [$scan_flop ge
 #   hold_go = AOI21(load, load, reset_n)     ~load & rst
 #   q       = INVx1(QN)
 #   D       = AO22(bit, load_go, q, hold_go) rst & (load ? bit : q)
-#   gated   = AND2(decode, QN)               first decode net
-#   gated   = INVx4(NAND2(decode, QN))       second decode net
+#   gated   = INVx4(NAND2(rrb_new, QN))      for each entry, at the loads
+#                                            that do not move the pointer,
+#                                            QN through a BUFx4
 set touched {}
 proc eco_connect {inst pin net} {
   upvar touched touched
@@ -143,7 +144,7 @@ set state [eco_new_net eco_no_attach_q]
 set load_go [eco_new_net eco_no_attach_load]
 set hold_go [eco_new_net eco_no_attach_hold]
 set next [eco_new_net eco_no_attach_next]
-set used [list $spare_flop $spare_nor $spare_aoi $spare_inv $spare_ao $spare_and $spare_nand $spare_inv4]
+set used [list $spare_flop $spare_nor $spare_aoi $spare_inv $spare_ao]
 foreach inst $used {
   $inst setDoNotTouch 0
 }
@@ -153,7 +154,6 @@ eco_connect $spare_flop D $next
 eco_connect $spare_flop CLK $clock_net
 eco_connect $spare_flop SE $scan_enable_net
 eco_connect $spare_flop SI $scan_link_net
-eco_connect $next_flop SI $state_n
 
 eco_connect $spare_nor A $load_n_net
 eco_connect $spare_nor B $reset_n_net
@@ -170,23 +170,49 @@ eco_connect $spare_ao B1 $state
 eco_connect $spare_ao B2 $hold_go
 eco_connect $spare_ao Y $next
 
-lassign [dict keys $gated] first_decode second_decode
-set first_gated [eco_new_net eco_rrb_decode_0]
-set second_gated_n [eco_new_net eco_rrb_decode_n_1]
-set second_gated [eco_new_net eco_rrb_decode_1]
-eco_connect $spare_and A $first_decode
-eco_connect $spare_and B $state_n
-eco_connect $spare_and Y $first_gated
-eco_connect $spare_nand A $second_decode
-eco_connect $spare_nand B $state_n
-eco_connect $spare_nand Y $second_gated_n
-eco_connect $spare_inv4 A $second_gated_n
-eco_connect $spare_inv4 Y $second_gated
-foreach {decode_net gated_net} [list $first_decode $first_gated $second_decode $second_gated] {
-  foreach use [dict get $gated $decode_net] {
-    lassign $use open_gate pin
-    eco_connect $open_gate $pin $gated_net
+# QN is buffered for the far loads: the entries' gates and the scan link.
+set state_far [eco_new_net eco_no_attach_qn_far]
+$spare_buf setDoNotTouch 0
+lappend used $spare_buf
+eco_connect $spare_buf A $state_n
+eco_connect $spare_buf Y $state_far
+eco_connect $next_flop SI $state_far
+
+set index 0
+foreach open_net $open_nets gate_island $gate_islands {
+  set gate [eco_inst spare_${gate_island}_nand2]
+  set inverter [eco_inst spare_${gate_island}_inv4]
+  lappend used $gate $inverter
+  $gate setDoNotTouch 0
+  $inverter setDoNotTouch 0
+  set inverse [eco_new_net eco_rrb_open_n_$index]
+  set gated_net [eco_new_net eco_rrb_open_$index]
+  eco_connect $gate A $open_net
+  eco_connect $gate B $state_far
+  eco_connect $gate Y $inverse
+  eco_connect $inverter A $inverse
+  eco_connect $inverter Y $gated_net
+  foreach iterm [dict get $open_moves $open_net] {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $gated_net
   }
+  incr index
+}
+
+# A repeater now on a gated copy keeps its pointer loads on rrb_new through
+# a spare repeater of the same polarity.
+dict for {repeater split} $split_moves {
+  lassign $split open_net pointer_pins
+  set kind [expr {[string match INV* [[$repeater getMaster] getName]] ? "inv1" : "buf2"}]
+  set copy [eco_take $kind]
+  lappend used $copy
+  $copy setDoNotTouch 0
+  set copy_net [eco_new_net eco_rrb_pointer_$index]
+  eco_connect $copy A $open_net
+  eco_connect $copy Y $copy_net
+  foreach iterm $pointer_pins {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $copy_net
+  }
+  incr index
 }
 foreach inst $used {
   $inst setDoNotTouch 1
@@ -207,5 +233,10 @@ global_connect
 
 utl::info FLW 924 "eco_attach: [llength $used] spare cells used: [lmap inst $used {$inst getName}]"
 utl::info FLW 925 "eco_attach: [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+# The equivalence job names the spare flop after the register it holds.
+set names [open $::env(RESULTS_DIR)/6_eco_registers.txt w]
+puts $names "[$spare_flop getName] u_arb.no_attach_q\$_SDFFE_PP0P_"
+close $names
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

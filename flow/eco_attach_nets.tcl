@@ -69,43 +69,89 @@ if {[llength $common] != 1} {
 }
 set alloc_net [lindex $common 0]
 
-# Each gate's other inputs decode the pointer. The fewest decode nets that
-# meet every gate exactly once are gated, each only at those gates' pins.
-set decode_uses {}
+# Each open gate's output is rrb_new of its entry. Its loads load the entry's
+# key, valid, age and mask, and some of them also the pointer, which the RTL
+# advances on alloc whether an entry opens or not. Each load is classed by the
+# registers behind it: the pointer's stay on rrb_new, the rest move to the
+# gated copy. A repeater that serves both moves, and its pointer loads get a
+# spare repeater of their own on rrb_new.
+proc eco_registers_behind {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend found {*}[eco_registers_of [$iterm getInst] $depth]
+  }
+  return [lsort -unique $found]
+}
+
+proc eco_registers_of {inst depth} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [$inst isBlock]} {
+    return [list [$inst getName]]
+  }
+  if {$depth > 12} {
+    error "eco_attach: the cone behind [$inst getName] is deeper than 12 gates"
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[eco_registers_behind [$iterm getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc eco_class {registers} {
+  set pointer 0
+  set other 0
+  foreach name $registers {
+    if {[string match {u_arb.rrb_ptr_q*} $name]} {
+      set pointer 1
+    } else {
+      set other 1
+    }
+  }
+  return [expr {$pointer && $other ? "both" : ($pointer ? "pointer" : "other")}]
+}
+
+# open_moves: for each entry, the load pins that move to the gated copy;
+# split_moves: for each repeater that moves, its output's pointer pins.
+set open_nets {}
+set open_moves {}
+set split_moves {}
 foreach gate $open_gates {
-  dict for {pin net} [eco_inputs $gate] {
-    if {$net ne $alloc_net} {
-      dict lappend decode_uses $net [list $gate $pin]
+  set net [[lindex [lmap iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0] getNet]
+  lappend open_nets $net
+  set moves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set class [eco_class [eco_registers_of $inst 0]]
+    if {$class eq "pointer"} continue
+    lappend moves $iterm
+    if {$class eq "both"} {
+      if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        error "eco_attach: [$inst getName] serves the pointer and the entry and is no repeater"
+      }
+      set output [eco_net $inst Y]
+      set pointer_pins {}
+      foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_class [eco_class [eco_registers_of [$load getInst] 0]]
+        if {$load_class eq "both"} {
+          error "eco_attach: [[$load getInst] getName] behind [$inst getName] serves the pointer and the entry"
+        }
+        if {$load_class eq "pointer"} {
+          lappend pointer_pins $load
+        }
+      }
+      dict set split_moves $inst [list $net $pointer_pins]
     }
   }
-}
-set decode_nets [dict keys $decode_uses]
-set gated {}
-for {set size 1} {$size <= [llength $decode_nets] && [dict size $gated] == 0} {incr size} {
-  for {set mask 1} {$mask < (1 << [llength $decode_nets])} {incr mask} {
-    set chosen {}
-    for {set bit 0} {$bit < [llength $decode_nets]} {incr bit} {
-      if {$mask & (1 << $bit)} {
-        lappend chosen [lindex $decode_nets $bit]
-      }
-    }
-    if {[llength $chosen] != $size} continue
-    set met {}
-    foreach net $chosen {
-      foreach use [dict get $decode_uses $net] {
-        lappend met [lindex $use 0]
-      }
-    }
-    if {[llength $met] == 4 && [llength [lsort -unique $met]] == 4} {
-      foreach net $chosen {
-        dict set gated $net [dict get $decode_uses $net]
-      }
-      break
-    }
-  }
-}
-if {[dict size $gated] == 0} {
-  error "eco_attach: no set of decode nets meets each RRB open gate once"
+  dict set open_moves $net $moves
 }
 
 # LOAD
@@ -181,12 +227,35 @@ set spare_nor [eco_inst spare_${island}_nor2]
 set spare_aoi [eco_inst spare_${island}_aoi21]
 set spare_inv [eco_inst spare_${island}_inv1]
 set spare_ao [eco_inst spare_${island}_ao22]
-set spare_and [eco_inst spare_${island}_and2]
-set spare_nand [eco_inst spare_${island}_nand2]
-set spare_inv4 [eco_inst spare_${island}_inv4]
-if {[dict size $gated] != 2} {
-  error "eco_attach: [dict size $gated] decode nets to gate, and the patch gates two"
-}
 
+set spare_buf [eco_inst spare_${island}_buf4]
+
+# Each entry's gate is a NAND2 and an INVx4 of the island nearest its open
+# gate, since rrb_new arrives late and the INVx4 drives the entry's loads
+# with a sharp edge. Repeaters come from the nearest islands with one free.
+set free_spares {}
+foreach index $islands {
+  foreach kind {inv1 buf2} {
+    set inst [eco_inst spare_${index}_$kind]
+    if {$inst ne $spare_inv} {
+      dict lappend free_spares $kind $inst
+    }
+  }
+}
+proc eco_take {kind} {
+  upvar free_spares free_spares
+  set insts [dict get $free_spares $kind]
+  dict set free_spares $kind [lrange $insts 1 end]
+  return [lindex $insts 0]
+}
+set gate_islands {}
+foreach gate $open_gates {
+  foreach index [eco_islands_by_distance [$gate getLocation]] {
+    if {$index ni $gate_islands} {
+      lappend gate_islands $index
+      break
+    }
+  }
+}
 utl::info FLW 920 "eco_attach: alloc [$alloc_net getName], bit [$bit_net getName], load [$load_net getName], load_n [$load_n_net getName], reset_n [$reset_n_net getName]"
-utl::info FLW 921 "eco_attach: decode nets [lmap net [dict keys $gated] {$net getName}] gated, island $island"
+utl::info FLW 921 "eco_attach: island $island, [llength [concat {*}[dict values $open_moves]]] loads of rrb_new move to the gated copies, [dict size $split_moves] repeaters split"
