@@ -68,6 +68,9 @@ EQ_ODB ?= $(ORFS_RESULTS)/3_place.odb
 # The base's layout is proved against the base RTL, the ECO's (EQ_REF=rtl)
 # against rtl/.
 EQ_REF ?= base
+# EQ_NAMES lists spare registers of an ECO with the RTL register each holds,
+# since the search finds no partner for a register of another name.
+EQ_NAMES ?=
 EQ_SYNTH_DIR = $(if $(filter rtl,$(EQ_REF)),$(SYNTH_DIR),$(BASE_SYNTH_DIR))
 EQ_RTL_FILES = $(if $(filter rtl,$(EQ_REF)),$(RTL_FILES),$(BASE_RTL_FILES))
 comma = ,
@@ -84,10 +87,11 @@ $(EQ_DIR)/in/ref.v: $(EQ_SYNTH_DIR)/gelada_tmu.v
 	rm -rf $(EQ_DIR)/in/stages
 	cp -r $(EQ_SYNTH_DIR)/hints $(EQ_DIR)/in/stages
 
-$(EQ_DIR)/in/net.v: $(EQ_ODB) flow/write_netlist.tcl scripts/drop_ports.py
+$(EQ_DIR)/in/net.v: $(EQ_ODB) flow/write_netlist.tcl scripts/drop_ports.py scripts/eq_rename.py
 	mkdir -p $(EQ_DIR)/in
 	NETLIST_ODB=$< NETLIST_OUT=$(EQ_DIR)/layout.v $(LAYPNR) -exit flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	python3 scripts/drop_ports.py $(EQ_DIR)/layout.v $@ scan_out
+	$(if $(EQ_NAMES),python3 scripts/eq_rename.py $@ $(EQ_NAMES) $@.named && mv $@.named $@)
 
 $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
 	printf '%s\n' \
