@@ -747,9 +747,10 @@ Patch
 ~~~~~
 
 Synthesis of the new RTL gives ``no_attach_q`` a next-state gate and one more
-input on the RRB open gates. The patch maps the same logic onto eight spare
-cells of one island, the one nearest the RRB open gates, the next-state gate
-of ``applied_q[0]`` and the drivers of the tapped nets. The spare flop holds
+input on the gates that open RRB entries. The patch maps the same logic onto
+15 spare cells. The register and its next state take the island nearest the
+RRB open gates, the next-state gate of ``applied_q[0]`` and the drivers of
+the tapped nets (island 38 in the release layout). The spare flop holds
 ``no_attach_q`` in the RTL's polarity, and the data bit, which arrives last,
 passes one gate:
 
@@ -776,24 +777,30 @@ passes one gate:
    * - AO22x1
      - D = rst and (load ? bit : q)
      - bit and the NOR2; q and the AOI21
-   * - AND2x2
-     - first gated decode
-     - a pointer decode net, QN
-   * - NAND2x1, INVx4
-     - second gated decode
-     - the other decode net, QN
+   * - BUFx4
+     - QN for the far loads
+     - QN; drives the entry gates and the next flop's scan input
+   * - NAND2x1 and INVx4, one pair an entry
+     - gated rrb_new of the entry
+     - rrb_new, the buffered QN
 
 The nets are found by the registers that the RTL names: bit is the D net of
 ``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load and load_n
 are the load enable of ``u_arb.applied_q[0]``, which loads on every write
 that passes ARB, and its inverse, and reset_n is the QN of
-``u_reset.rst_q2[0]``. The script stops when any of them is not found in
-exactly the expected form. Each RRB
-open gate (the driver of ``u_arb.g_rrb[e].u_icg.u_cell`` ENA) takes alloc and
-two pointer decode nets. Gating alloc would add a gate to its late path, so
-two decode nets that meet each of the four gates exactly once are gated
-instead, at those gates' pins only. The decode nets come from ``rrb_ptr_q``
-and arrive early.
+``u_reset.rst_q2[0]``. rrb_new of entry e is the output of the gate that
+drives the enable of ``u_arb.g_rrb[e].u_icg.u_cell``. The script stops when
+any of them is not found in exactly the expected form.
+
+rrb_new of an entry also feeds the pointer logic, which the RTL advances on
+every alloc whether an entry opens or not. Each load of rrb_new is therefore
+classed by the registers behind it. Loads of the key clock gate, valid, age
+and mask move to the gated copy, and the pointer's loads stay on rrb_new. One
+inverter serves both in the release layout: it moves, and its pointer load
+takes a spare INVx1 on rrb_new. Each entry's NAND2 and INVx4 come from the
+island nearest its open gate, because rrb_new arrives late (alloc is an
+arbitration result) and the INVx4 drives the entry's seven loads with a sharp
+edge.
 
 The register joins one of the two 2,192-flop chains after the flop of that
 chain nearest the island, so the chains hold 2,193 and 2,192 flops after it,
@@ -811,6 +818,10 @@ routes them again, globally in incremental mode and then in detail. No cell is
 added, removed or moved, and the fill stays. The router can still move some
 neighbouring wires; the frozen check counts them. The final report,
 extraction and GDS run on the result in a flow variant of its own.
+
+The own equivalence job renames the spare flop after the RTL register that it
+holds (flow/eco_attach.tcl writes the pair), because the search finds no
+partner for a register of another name. Sign-off's equiv pairs it unaided.
 
 Sign-off's frozen table compares the result with the base's routed DEF:
 base layers, pins, pin order and outline unchanged, the clock tree with the
