@@ -288,13 +288,13 @@ imprecise. Every cover is marked planned until its run exists.
    * - U1
      - The patch gates only the inputs of the four drivers of the RRB key clock-gate enables (specification, No-attach ECO, Patch). If the entry's valid bit, age or lookup id loads from another gate of alloc and the pointer decode, a lookup made while ``no_attach_q`` is 1 opens its entry with the key left there by an older quad C. A later repeat of C then attaches to that entry's id and takes another lookup's result, or waits for an id that is never delivered again.
      - high
-     - The four gates are found as the drivers of the ENA nets of the RRB key clock gates. In the base netlist each such net is rrb_new of its entry and also feeds the entry's valid, age and mask logic, so gating their decode inputs covers every register that loads on an opening.
-     - equivalence of the ECO netlist with the new RTL (sign-off equiv and rtl, own routed equivalence)
+     - The patch gates rrb_new of each entry at its loads (the key clock gate, valid, age and mask). A first patch that gated the pointer decode inputs of the four open gates also held the pointer, which rrb_new feeds in the netlist, and sign-off's equiv found rrb_ptr_q[1] differing; the pointer's loads now stay on rrb_new.
+     - sign-off equiv and rtl, own routed equivalence, gate-level bench runs on the ECO netlist
    * - U2
      - The spares are RVT x1, and the kit's RVT SS Liberty gives about 35 to 50 ps a stage for NAND2x1, OAI21x1 and NOR2x1 at 40 ps slew and 4 fF. The bit thus reaches the new flop about 85 ps after the D pin of ``u_arb.out_key_q[140]``, and ``load_n`` about 120 ps after its tap, before wire and the SDFHx1 setup of up to about 35 ps, while the block's worst setup slack at SS is +14.5 ps. Both nets lie on ARB's one-cycle arbitrate and merge loop, and their new loads also slow the existing endpoints. The island is chosen as the one nearest the RRB open gates, whose decode and QN inputs are early, and not nearest the drivers of the two late nets.
      - high
-     - Alloc is not gated; the two pointer decode nets are. The island is the one nearest the centre of the RRB open gates, the next-state gate of applied_q[0] and the drivers of bit and load_n. Timing into the new flop and at out_key_q[140] and applied_q is read before and after the ECO.
-     - sign-off timing on the ECO layout, runs/release_1_3.rst (planned)
+     - The island is the one nearest the centre of the RRB open gates, the next-state gate of applied_q[0] and the drivers of bit and load_n, and the bit passes one AO22. A first mapping with two gates on the bit missed setup by 5.0 ps at SS. rrb_new arrives late, so each entry's gate is a NAND2 and an INVx4 of the island nearest its open gate.
+     - sign-off timing on the ECO layout
    * - U3
      - The new flop takes the clock leaf of its chain neighbour (specification, No-attach ECO, Patch), but many registers sit behind a ``tmu_icg`` gate, one per stage group and region (specification, Clocking and modes). If that gate is closed at the edge at which a write passes ARB, ``no_attach_q`` misses the load and attaching stays on. On the gate of an RRB key group it is closed exactly while the bit is set, so the clearing write is lost and attaching stays off until reset.
      - medium
@@ -353,8 +353,8 @@ imprecise. Every cover is marked planned until its run exists.
    * - U14
      - The patch takes a second AND2x2 from the next island, at least 26 um away, because each island holds one. The island's AO22x1 with its B pair left on the tie-low already is an AND2, so the patch fits one island. Its outputs drive clock-gate enables, which are timed against a gate clock that arrives early (specification, Clocking and modes).
      - low
-     - The island's AO22x1, its second pair on the tie, is the second AND, so the patch takes one island.
-     - ECO script
+     - The patch takes 15 spares from five islands: the register's logic from one island and a NAND2 with an INVx4 per entry from the island nearest that entry's open gate.
+     - ECO script log
    * - U15
      - The 18 um reach adds 2.5 um to the 15 um of an undisturbed hexagonal grid, but islands displaced by macros and halos can lie further, and the change request asks for about 15 um with the largest distance measured. The claim that the distance costs a patch a few ps counts only wire, while a patch net runs from its source to the island and back to its load, and each RVT x1 stage costs about 35 to 50 ps at SS.
      - low
