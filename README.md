@@ -12,13 +12,25 @@ other half.
 
 ![Release 1.2 layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column, signal wiring over the cells](runs/route_release_1_2.png)
 
-**The block is not signed off.** Release 1.2 (commit bbf6ee0) gets SIGNOFF OPEN
-from the sign-off command's whole run and SIGNOFF FAIL from its release run.
-Every sign-off check that can finish passes, the drop goal among them, and
-four checks (sdc, exceptions, clocks, constrained) cannot finish, because the
-command's audit session needs about 7.3 hours a mode on this block against
-its 60-minute time-out. Of the own checks, the flat timing misses its 2 ps
-hold bar at TT and FF (see Status).
+**The block is not signed off, and release 1.3 is not yet recorded.**
+Release 1.2 (commit bbf6ee0) is the last recorded release: SIGNOFF OPEN from
+the sign-off command's whole run and SIGNOFF FAIL from its release run, both
+on the four audit-bound checks (sdc, exceptions, clocks, constrained) alone,
+whose audit session needs about 7.3 hours a mode against its 60-minute
+time-out.
+
+Release 1.3 is under way (runs/release_1_3.rst). The RTL changed once after
+the freeze, at commit 2156c8f, in `tmu_arb` only: descriptor-write bit 44,
+`no_attach`, switches attaching off (specification, Status; design review,
+row A1). The change enters the layout as it would on a block whose base
+layers are fixed. The base layout, built from the RTL as it was at release 1.2
+(held by eco/no_attach.patch and eco/base_rtl.sha256), carries 60 islands of
+spare cells, and a metal-only ECO maps the patch onto 15 of them. The base's
+whole sign-off run gives SIGNOFF OPEN on the four audit-bound checks only. On
+the ECO's layout, sign-off's frozen, equiv, slack and electrical checks pass
+(0 cells added, removed, resized or moved; 37 nets routed again on M1 to M7;
+M8 and M9 unchanged). `make signoff` at the release candidate and the release
+run are still to be recorded.
 
 ## Targets and results
 
@@ -58,9 +70,31 @@ macros' IR budgets to their workload power.
 
 ## Status
 
-The RTL is frozen at commit 2d1ffc3 (PendDepth 4), and the testbench is
-locked. Release 1.2 changed the power grid (runs/ir_share.rst); no RTL or
-testbench file changed.
+The RTL was frozen at commit 2d1ffc3 (PendDepth 4) and changed once after,
+at 2156c8f (no_attach, above). The testbench gained the run `no_attach`,
+whose diff only adds; the earlier runs are unchanged. Release 1.3 also moves
+the flow's final extraction to OpenRCX, one SPEF a corner, as sign-off
+extracts (runs/flat_timing_extraction.rst), and gives the specification's
+Regions the release outline's coordinates.
+
+Release 1.3 so far (working build at commit 82c9157 and later, which builds
+the same base and ECO DEFs as the release candidate):
+
+| item | result |
+| --- | --- |
+| spare cells | 960 in 60 islands (16 kinds), 1.13% of the placed logic cells, every row point within 17.1 um of each kind (`make spares-check`, bar 18 um) |
+| base layout | routed DEF sha256 9036119c..., rebuilt byte for byte in a clean clone; sign-off SIGNOFF OPEN on the four audit-bound checks only (25 passed, goals 5 of 5, record 16 of 16) |
+| base timing (sign-off) | setup +3.5 / +147.7 / +227.7 ps at SS / TT / FF, hold +20.7 / +15.0 / +6.3 ps, TNS 0 |
+| ECO | 15 spares, 37 nets routed again on M1 to M7, frozen passes; equiv proves all 17,543 registers; own routed equivalence EQUIVALENT |
+| ECO timing (sign-off) | setup +3.6 / +148.7 / +227.6 ps, hold +20.8 / +16.1 / +6.2 ps, TNS 0 |
+| no_attach at gate level | the no_attach, merges, latency and random runs pass on the ECO's routed netlist in the simulator |
+
+Setup at SS (+14.5 ps in release 1.2) and hold at FF (+7.9 ps) are smaller.
+The flow's old extraction read 9.6% more capacitance than sign-off's
+(runs/flat_timing_extraction.rst), and the flow's timing ECO, which repairs
+setup to a 5 ps margin, then left more at sign-off; on sign-off's extraction
+it stops near that margin. Every slack stays positive with TNS 0, and no bar
+changed.
 
 Closed:
 - specification, interface, integration notes and the review record (doc/);
