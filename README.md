@@ -125,24 +125,34 @@ The history of releases 1.0 to 1.2 is in runs/releases.rst.
 
 The test command is `make ci`, which CI runs through `.ci/run`.
 `make ci` passed through `.ci/run` in a clean clone with an empty HOME on
-commit 4a5a58d in 15 minutes 29 seconds, beside the release run; later
-commits change the README and run records only.
+commit 6d6d0a6 in 18 minutes 5 seconds, beside a `make signoff` run; later
+commits change the README, run records, documents and tools/README.rst.
+Besides the bench, it runs `no-attach-bad` (the no_attach run must fail on a
+copy whose attach state is never set), the base's placement with
+`spares-check` and `spares-check-bad`, and the equivalence of the base's
+placed netlist with the base RTL.
 
-`make signoff` rebuilds the layout from a clean checkout, runs the own checks,
-the early sign-off run on the routed DEF, the sign-off command, the flat
-timing with the SRAM margins, and the views with their check. It took 93
-minutes for release 1.2, where it failed on the flat timing alone, and takes
-up to 36 GB. After it, `make stall-record`
-writes runs/stall_broadcast.rst, `make cluster-trial` (with
-`make cluster-trial-bad`) tries the views in a cluster outline, and
-`make ir-share` (with `make ir-share-bad`) gives the drop layer by layer. The
-release run is
+`make signoff` rebuilds the base layout (with its spare cells) and the
+no-attach ECO from a clean checkout, runs the own checks on the ECO's layout
+(the equivalence of the base's placed and routed netlists with the base RTL,
+and of the ECO's routed netlist with rtl/), the early sign-off run on the
+routed DEF, the sign-off command, the flat timing with the SRAM margins, and
+the views with their check. It takes about 100 minutes and up to 36 GB.
+`make signoff-base` is sign-off's whole run on the base layout
+(signoff/gelada_tmu_base.toml), outside make signoff. After it,
+`make stall-record` writes runs/stall_broadcast.rst, `make views-lef-compare`
+(with `views-lef-compare-bad`) compares the ECO's abstract with the base's,
+`make cluster-trial` (with `make cluster-trial-bad`) tries the views in a
+cluster outline, and `make ir-share` (with `make ir-share-bad`) gives the
+drop layer by layer. The release run is
 `signoff run signoff/gelada_tmu.toml --release --out build/signoff/release`.
 
-The sign-off configuration is signoff/gelada_tmu.toml, which adds the drop
-goal to the block's settings in signoff/gelada_tmu_block.toml. CI uses
-signoff/gelada_tmu_ci.toml, the same settings without the drop goal, since
-its placed layout has no drop figure.
+The sign-off configuration is signoff/gelada_tmu.toml: the ECO's layout,
+its frozen table against the base's routed DEF, and the drop goal, on the
+block's settings in signoff/gelada_tmu_block.toml.
+signoff/gelada_tmu_base.toml judges the base layout with the base RTL and its
+bench list (design_base.json). CI uses signoff/gelada_tmu_ci.toml, the block's
+settings without the drop goal, since its placed layout has no drop figure.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Verilator, Python 3 with pytest (and SciPy for
