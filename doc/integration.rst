@@ -62,7 +62,7 @@ deliver ``clk`` to the block's pin early by that amount, so that the port
 registers switch with the cores' and the L1's flops. Every output comes from a
 flop, and no path runs combinationally from an input to an output.
 
-.. list-table:: Clock insertion delay of the release 1.2 layout
+.. list-table:: Clock insertion delay of the release 1.3 layout
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -70,24 +70,25 @@ flop, and no path runs combinationally from an input to an output.
      - SS
      - TT
      - FF
-   * - model's clock tree path, min and max, at the smallest input transition
-     - 319.5, 392.0 ps
+   * - model's clock tree path at the smallest input transition, min and
+       max (rise / fall)
+     - 306.4 / 319.3, 383.7 / 403.0 ps
      -
-     - 171.6, 213.8 ps
-   * - arrival at the 17,542 registers, from the clock report
-     - 421.6 to 453.8 ps
-     - 291.1 to 316.8 ps
-     - 217.8 to 241.8 ps
+     - 165.2 / 169.1, 212.3 / 220.2 ps
+   * - arrival at the 17,543 registers, from the clock report
+     - 406.1 to 444.2 ps
+     - 280.0 to 312.7 ps
+     - 208.9 to 241.8 ps
    * - mean arrival at the registers
-     - 439.3 ps
-     - 305.7 ps
-     - 230.9 ps
+     - 423.9 ps
+     - 296.5 ps
+     - 225.1 ps
 
 The clock report drives ``clk`` through a BUFx4 as the block's SDC does, and
 the models are written without a driving cell, which accounts for most of the
-difference between the two rows. The port registers lie within 13.0 ps of
-their mean at SS, and skew at the registers is 32.2, 25.8 and 24.0 ps at SS,
-TT and FF.
+difference between the two rows. The port registers lie within 18.5 ps of
+their mean at SS (15.0 at TT, 15.7 at FF), and skew at the registers is 38.1,
+32.7 and 32.8 ps at SS, TT and FF.
 
 .. list-table:: Functional port budgets (delay outside the block)
    :header-rows: 1
@@ -262,7 +263,8 @@ levels add. The block takes at most 1.0% (7.0 mV of 0.7 V) from its M9 pins
 to any pin inside, at sign-off's workload and corner, and sign-off judges
 that share as a goal. The cluster grid and everything above it keep the
 other 1.0% (7.0 mV) from the bumps to the block's pins. Release 1.2's grid uses 0.533% (3.73 mV, VSS) and 0.517% (3.62 mV, VDD), at
-the tag macros, within its share (runs/ir_share.rst). Release 1.1's grid used
+the tag macros, within its share (runs/ir_share.rst), and release 1.3 keeps
+it (0.533% on the worse rail). Release 1.1's grid used
 1.73% and left 0.27% (1.9 mV) for the cluster.
 
 For the cluster's own IR analysis, each of the four data macros draws 4 mW and

@@ -163,4 +163,71 @@ Its sign-off run failed equiv and rtl on ``u_arb.rrb_ptr_q[1]``; its own
 routed equivalence was stopped after 11 minutes, since the same job had ended
 INCONCLUSIVE after 26 minutes on the same inputs in the working build.
 
-The second clean clone is at d2ebbca, started 18:28 UTC.
+The first run's record check also failed ("runs/signoff.csv has no row"),
+because its clone folder was renamed while it ran; the base's run and the
+second clean clone passed it.
+
+The second clean clone is at d2ebbca, the release candidate. ``make
+signoff`` ran there with an empty build folder at 8 threads from 18:27 to
+20:18 UTC (111 minutes) and exited 0. It rebuilt the base DEF (sha256
+9036119c...) and the ECO's DEF (sha256
+db26f077de562c10390d068bf1539a5c035ba6c7a53e961ad5f151ee68161eea) byte for
+byte as in the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - own checks (floorplan, spares, clock report, SLVT share, stall and
+       broadcast nets, scan shift, hold classes)
+     - pass: 0 floorplan faults; 960 spares, reach 17.1 um; every clock pin
+       within 60 ps (59.2 ps at SS), port registers within 18.5 ps of their
+       mean; SLVT 0%; 110 nets, 0 late; SCAN SHIFT PASS, 8 chains (17,543
+       flops, 59 idle spare flops left out); 4,761 hold buffers
+   * - equivalence: base placed and routed against the base RTL, ECO routed
+       against rtl/
+     - EQUIVALENT, all three (the ECO's in under a minute with the spare
+       flop named after its register)
+   * - early sign-off run on the ECO's routed DEF
+     - sdc, constrained, exceptions pass
+   * - sign-off command
+     - SIGNOFF OPEN, 26 passed, open clocks, sdc, constrained, exceptions;
+       frozen passes; goals 5 of 5 (``ir_drop_pct`` 0.533); record 16 of 16
+   * - flat timing against sign-off, on the flow's SPEFs
+     - FLAT TIMING PASS: setup within 0.3 ps, hold within 0.1 ps in every
+       mode and corner
+   * - SRAM margins
+     - setup at SS +27.3 ps into the tag address, +323.8 ps out of the bank
+       data; hold at FF +21.4 ps in, +171.8 ps out (estimates)
+   * - views and their check
+     - VIEWS CHECK PASS, stamped d2ebbca (clean) and the ECO DEF's sha256
+
+Sign-off's verdict (``build/signoff/full``)::
+
+   PASS  frozen       10 of 10 items passed, 813 s
+   PASS  equiv        6 of 6 items passed, 1001 s
+   PASS  slack        36 of 36 items passed, 1057 s
+   PASS  rtl          7 of 7 items passed, 1958 s
+   PASS  routing      6 of 6 items passed, 2312 s
+   PASS  ir           2 of 2 items passed, 2354 s
+   PASS  gatesim      24 of 24 items passed, 2494 s
+   PASS  drc          3 of 3 items passed, 2637 s
+   PASS  mutants      2 of 2 items passed, 2740 s
+   OPEN  sdc          0 of 1 items passed, 4736 s
+   OPEN  exceptions   0 of 1 items passed, 4736 s
+   OPEN  clocks       0 of 1 items passed, 4736 s
+   OPEN  constrained  0 of 1 items passed, 4736 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN gelada_tmu (not signed off): 26 passed; open: clocks, sdc, constrained, exceptions
+
+gatesim ran all 12 bench runs, no_attach among them, on the ECO's netlist.
+The release run (``signoff run signoff/gelada_tmu.toml --release --out
+build/signoff/release``) on the same build started at 20:16 UTC.
+
+Not run yet on this layout: the cluster trial of the new views, sign-off's
+drc over every window by seed, and a new record of runs/signoff.csv. The
+abstract comparison (``make views-lef-compare``) ran on the working build,
+whose ECO DEF is the same: the ECO's LEF equals the base's apart from the
+stamp (20,624 lines), and the bad case (a pin on the wrong edge) fails it.

@@ -29,44 +29,52 @@ spare cells, and a metal-only ECO maps the patch onto 15 of them. The base's
 whole sign-off run gives SIGNOFF OPEN on the four audit-bound checks only. On
 the ECO's layout, sign-off's frozen, equiv, slack and electrical checks pass
 (0 cells added, removed, resized or moved; 37 nets routed again on M1 to M7;
-M8 and M9 unchanged). `make signoff` at the release candidate and the release
-run are still to be recorded.
+M8 and M9 unchanged). `make signoff` at the release candidate d2ebbca passed
+every step (SIGNOFF OPEN on the four audit-bound checks only, frozen and the
+goals passing); the release run is under way.
 
 ## Targets and results
 
-Figures come from release 1.2: `make signoff` in a clean clone at commit
-bbf6ee0 (runs/release_1_2.rst) and the records in runs/ that it names. Figures
-that rest on the SRAMs' typical-only view, derated by 10% at SS and FF, are
-estimates: the SRAM path slacks, the power and the IR drop, which add the
-macros' IR budgets to their workload power.
+Figures come from `make signoff` in a clean clone at commit d2ebbca, the
+release 1.3 candidate (runs/release_1_3.rst), on the no-attach ECO's layout,
+unless a row says otherwise. Figures that rest on the SRAMs' typical-only
+view, derated by 10% at SS and FF, are estimates: the SRAM path slacks, the
+power and the IR drop, which add the macros' IR budgets to their workload
+power.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| hit latency | at most 14 cycles | 13 cycles | sign-off (bench) |
+| hit latency | at most 14 cycles | 13 cycles, with attaching on and off | sign-off (bench) |
 | quads accepted, half repeats, all ports busy | at most 1.0 cycles per quad | 1.000 | sign-off (bench) |
 | lookups on hits without bank conflicts | at most 2.0 cycles per lookup | 2.000 | sign-off (bench) |
-| cells | 100,000 for sign-off's size bar (about 70,000 expected) | 69,729 after synthesis, 85,961 placed with buffers, taps and tree | sign-off |
-| setup, func, 1.000 ns, OCV 5%, extracted | 0 ps | +14.5 ps at SS, +156.8 at TT, +223.7 at FF; TNS 0 | sign-off |
-| hold, func | 0 ps | +22.8 ps at SS, +17.8 at TT, +7.9 at FF; TNS 0 | sign-off |
-| setup and hold, shift, 10 ns | 0 ps | setup +6,462.4 ps at SS and more at TT, FF; hold as in func | sign-off |
-| static IR drop, workload at TT (estimate) | 2% per rail; the block's share at most 1.0% | 0.533% (3.73 mV) on VSS, 0.517% (3.62 mV) on VDD, at the tag macros, from the M9 pins (release 1.1: 1.73%) | sign-off (ir, goals), runs/ir_share.rst |
-| power, workload at 1 GHz, TT (estimate) |  | 68.2 mW, 44.7 mW of it in the macros, 1.08 mW leakage | sign-off |
-| SRAM paths (estimates) | 0 ps | setup at SS +25.1 ps into the tag address, +303.7 ps out of the bank data; hold at FF +18.6 ps in, +168.5 ps out | `make sram-margins` |
-| hold buffers |  | 4,262 (872 scan links, 1,943 ports, 1,402 register paths, 45 SRAM inputs) | `make hold-classes` |
-| flat timing of the final netlist against sign-off | within 10 ps setup, 2 ps hold | **missed**: setup within 9.0 ps, hold 2.7 ps (TT) and 2.2 ps (FF) lower than sign-off; within 0.8 ps everywhere on sign-off's extraction (row flat_timing_hold_TT_FF) | `make flat-timing` in make signoff |
-| clock-pin slew | 60 ps | 54.1 ps at SS, 38.1 at TT, 33.9 at FF | `make clock-report` |
-| clock skew at registers, SS / TT / FF |  | 32.2 / 25.8 / 24.0 ps | `make clock-report` |
-| port registers from their mean | 30 ps at every corner | at most 13.0 ps (SS) | `make clock-report` |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's markers, LVS and routing checks pass; ASAP7 has no antenna rules | sign-off |
+| cells | 100,000 for sign-off's size bar (about 70,000 expected) | 69,573 after synthesis of the new RTL, 85,288 placed with buffers, taps, tree and 960 spares | sign-off |
+| setup, func, 1.000 ns, OCV 5%, extracted | 0 ps | +3.6 ps at SS, +148.7 at TT, +227.6 at FF; TNS 0 (base before the ECO: +3.5, +147.7, +227.7) | sign-off |
+| hold, func | 0 ps | +20.8 ps at SS, +16.1 at TT, +6.2 at FF; TNS 0 (base: +20.7, +15.0, +6.3) | sign-off |
+| setup and hold, shift, 10 ns | 0 ps | setup +6,485.8 ps at SS and more at TT, FF; hold as in func | sign-off |
+| static IR drop, workload at TT (estimate) | 2% per rail; the block's share at most 1.0% | 0.533% (3.73 mV) on the worse rail, from the M9 pins | sign-off (ir, goals) |
+| power, workload at 1 GHz, TT (estimate) |  | 68.0 mW, 44.7 mW of it in the macros, 1.08 mW leakage | sign-off |
+| SRAM paths (estimates) | 0 ps | setup at SS +27.3 ps into the tag address, +323.8 ps out of the bank data; hold at FF +21.4 ps in, +171.8 ps out | `make sram-margins` |
+| hold buffers |  | 4,761 (848 scan links, 1,848 ports, 2,029 register paths, 36 SRAM inputs) | `make hold-classes` |
+| flat timing of the final netlist against sign-off | within 10 ps setup, 2 ps hold | within 0.3 ps setup and 0.1 ps hold in every mode and corner, on the flow's own extraction | `make flat-timing` in make signoff |
+| clock-pin slew | 60 ps | 59.2 ps at SS, 51.4 at TT, 48.8 at FF (tree buffers) | `make clock-report` |
+| clock skew at registers, SS / TT / FF |  | 38.1 / 32.7 / 32.8 ps | `make clock-report` |
+| port registers from their mean | 30 ps at every corner | at most 18.5 ps (SS) | `make clock-report` |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's markers in the windows drawn, LVS and routing checks pass; ASAP7 has no antenna rules | sign-off |
 | outline | at most 29,540 um2, 1.5:1 east-west | 210.384 x 140.400 um (29,538 um2) | sign-off (goals) |
-| starting utilization | 53% | 53.24% (57.2% after routing) | sign-off |
-| SLVT share | at most 28% of cells | 0% (LVT 44.2%, RVT 55.8%) | `make vt-share` |
-| scan | 8 balanced chains | 8 chains of 2,192 and 2,193 flops, each flushed in simulation of the final netlist | `make scan-sim` |
-| stall and broadcast nets | met, no added stage, equivalence holds | worst slack 100.3 ps (stall clones, tree depth 2), 110.5 ps (descriptor copies), 635.2 ps (weights); routed netlist equal to the RTL | runs/stall_broadcast.rst |
-| equivalence | proved | placed and routed netlists equal to the RTL (equivalence step); sign-off's equiv proved, its rtl check proved all but 561 of 53,956 compare points, which rest on random simulation | make signoff |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pin order | built from the release layout, stamped with commit and layout; `make views-check` passes | `make views views-check` |
-| cluster trial of the abstract | every pin routed, supply joined, boundary paths met within budget | 2,272 nets routed on M2 to M7 with 0 violations, 38 of 38 supply pins joined, worst boundary setup +456.7 ps (SS), hold +64.4 ps (FF), largest outside share 174.0 of 500 ps | runs/cluster_trial.rst |
+| starting utilization | 53% | 55.1% with the spares and 54.7% without after detailed placement (57.6% after routing) | flow, sign-off |
+| SLVT share | at most 28% of cells | 0% | `make vt-share` |
+| scan | 8 balanced chains | 8 chains: seven of 2,193 flops (chain 6 with the ECO's register) and one of 2,192, each flushed in simulation of the final netlist; the 59 idle spare flops on none | `make scan-sim` |
+| spare cells | about 1% of cells, each kind within about 15 um | 960 in 60 islands (16 kinds), 1.13% of placed logic cells, every row point within 17.1 um of each kind | `make spares-check` |
+| metal-only ECO | no cell added, removed or moved; supply layers held | 0 added, removed, resized or moved; 37 nets routed again on M1 to M7; M8, M9, V7, V8 unchanged; one sink added to the tree | sign-off (frozen) |
+| stall and broadcast nets | met, no added stage | worst slack 151.1 ps (stall clones, depth 2), 113.3 ps (descriptor copies), 627.4 ps (weights); 110 nets, 0 late | `make stall-report` |
+| equivalence | proved | base's placed and routed netlists equal to the base RTL, the ECO's routed netlist equal to rtl/ (equivalence step); sign-off's equiv proves all 17,543 registers, and its rtl check passes | make signoff |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pin order | built from the ECO's layout, stamped with commit d2ebbca and the DEF's sha256; `make views-check` passes; the ECO's abstract equals the base's (working build) | `make views views-check`, `make views-lef-compare` |
 | coverage, mutants | 90% lines and branches | 100% lines, 99.76% branches; 29 of 30 mutants, 16 of 20 in control; the five survivors are argued in doc/verification.rst | sign-off |
+
+Not yet run on the release 1.3 layout: the release run, the cluster trial of
+the new views, the DRC runs over every window (sign-off's drc draws a fifth
+of them), and a new record of runs/signoff.csv (the full run's record check
+passes against release 1.2's figures).
 
 ## Status
 
@@ -117,9 +125,11 @@ Open, as listed in signoff/pending with reason and stand-in:
 | row | reason |
 | --- | --- |
 | gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input, so a mode needs about 7.3 hours against its 60-minute time-out (runs/audit_third.rst). In func the cost lies in the timer's clock reconvergence pessimism removal (runs/search_cost.rst); in shift the same pace is not explained. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions, and the clock report stands in for clocks |
-| flat_timing_hold_TT_FF | the own flat timing reads hold 2.7 ps (TT) and 2.2 ps (FF) below sign-off, over its 2 ps bar, with every slack positive; on sign-off's own extraction it agrees within 0.8 ps, so the gap lies between the flow's extraction and sign-off's (runs/release_1_2.rst) |
 
-The history of releases 1.0 to 1.2 is in runs/releases.rst.
+The flat timing's TT and FF hold gap of release 1.2 is closed: its cause was
+the flow's extraction (runs/flat_timing_extraction.rst), and on release 1.3's
+layout the check passes on the flow's own SPEFs. The history of releases 1.0
+to 1.2 is in runs/releases.rst.
 
 ## Building and testing
 
