@@ -226,8 +226,15 @@ gatesim ran all 12 bench runs, no_attach among them, on the ECO's netlist.
 The release run (``signoff run signoff/gelada_tmu.toml --release --out
 build/signoff/release``) on the same build started at 20:16 UTC.
 
-Not run yet on this layout: the cluster trial of the new views, sign-off's
-drc over every window by seed, and a new record of runs/signoff.csv. The
+The cluster trial (``make cluster-trial`` and ``make cluster-trial-bad`` on
+the same build, 20:28 to 20:33 UTC) passes on the new views: 2,272 nets
+routed with 0 router violations and 0 opens, 38 of 38 supply pins joined,
+worst boundary setup +432.7 ps (SS, cores in), hold +64.8 ps (FF, cores out),
+largest outside share 216.8 of 500 ps (``ret0_ready`` at SS; release 1.2's
+largest was 174.0). The bad cases fail the trial as before.
+
+Not run yet on this layout: sign-off's drc over every window by seed, and a
+new record of runs/signoff.csv. The
 abstract comparison (``make views-lef-compare``) ran on the working build,
 whose ECO DEF is the same: the ECO's LEF equals the base's apart from the
 stamp (20,624 lines), and the bad case (a pin on the wrong edge) fails it.

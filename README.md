@@ -71,8 +71,13 @@ power.
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pin order | built from the ECO's layout, stamped with commit d2ebbca and the DEF's sha256; `make views-check` passes; the ECO's abstract equals the base's (working build) | `make views views-check`, `make views-lef-compare` |
 | coverage, mutants | 90% lines and branches | 100% lines, 99.76% branches; 29 of 30 mutants, 16 of 20 in control; the five survivors are argued in doc/verification.rst | sign-off |
 
-Not yet run on the release 1.3 layout: the release run, the cluster trial of
-the new views, the DRC runs over every window (sign-off's drc draws a fifth
+Cluster trial of the release 1.3 views (`make cluster-trial`, same build):
+PASS, 2,272 nets routed with 0 violations, 38 of 38 supply pins joined, worst
+boundary setup +432.7 ps (SS), hold +64.8 ps (FF), largest outside share
+216.8 of 500 ps (runs/release_1_3.rst).
+
+Not yet run on the release 1.3 layout: the release run, the DRC runs over
+every window (sign-off's drc draws a fifth
 of them), and a new record of runs/signoff.csv (the full run's record check
 passes against release 1.2's figures).
 
