@@ -15,6 +15,7 @@ PLACED_DEF = $(ORFS_RESULTS)/3_place.def
 
 .PHONY: synth floorplan place images equivalence early fpcheck fpcheck-bad spares-check spares-check-bad signoff-base eco-attach base-rtl-sums
 .PHONY: route gds eco clock-report clock-report-bad signoff signoff-quick eco-run stall-record ir-share ir-share-bad
+.PHONY: drc-sweep drc-sweep-bad
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
@@ -221,6 +222,46 @@ ir-share-bad: $(IR_DIR)/VSS.sp scripts/ir_share.py tests/cases/ir_voltage_off.aw
 	awk -f tests/cases/ir_voltage_off.awk $(IR_DIR)/VSS.voltage.csv > $(IR_DIR)/VSS.voltage_off.csv
 	! $(IR_SHARE) $(IR_DIR)/VSS.sp --voltage $(IR_DIR)/VSS.voltage_off.csv > $(IR_DIR)/bad.log 2>&1
 	grep "differs from the voltage file" $(IR_DIR)/bad.log
+
+# DRC SWEEP
+# Sign-off's drc deck runs on a fifth of the die's windows, drawn by --seed.
+# A run writes all its window files before the deck starts, so the windows of
+# seeds 0 to 44 were read from runs stopped early on the release 1.2 layout.
+# Each seed below was the one that added most windows at its turn, and none of
+# them is covered by the others. They check 314 of the 330 windows, because
+# windows over the banks are seldom drawn, so the script still fails. The draw
+# moves with the layout: check the union again on each new layout.
+DRC_SEEDS = 1 5 17 8 28 23 6 29 12 18 30 21 33 11 15 19 22 24 36 43
+DRC_SWEEP_DIRS = $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
+PYTHON_EXE ?= python3
+
+drc-sweep: scripts/drc_windows.py
+	mkdir -p $(BUILD)/signoff
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I SEED sh -c \
+	  'signoff run signoff/gelada_tmu.toml --only drc --seed SEED --out $(BUILD)/signoff/drc_seedSEED -j 4 \
+	    > $(BUILD)/signoff/drc_seedSEED.log 2>&1; echo "seed SEED: $$(tail -1 $(BUILD)/signoff/drc_seedSEED.log)"'
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SWEEP_DIRS) --json $(BUILD)/signoff/drc_sweep.json
+
+# Left out, the first seed must leave windows unchecked that the whole sweep
+# covers, and a run whose report is cut short must stop the script.
+DRC_SWEEP_REST = $(wordlist 2,$(words $(DRC_SWEEP_DIRS)),$(DRC_SWEEP_DIRS))
+DRC_CUT_DIR = $(BUILD)/tests/drc_cut/$(notdir $(firstword $(DRC_SWEEP_DIRS)))
+
+drc-sweep-bad: scripts/drc_windows.py
+	mkdir -p $(DRC_CUT_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SWEEP_DIRS) --json $(BUILD)/tests/drc_sweep_all.json \
+	  > $(BUILD)/tests/drc_sweep_all.log 2>&1; test $$? -le 1
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SWEEP_REST) --json $(BUILD)/tests/drc_seed_left_out.json \
+	  > $(BUILD)/tests/drc_seed_left_out.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL: .* windows never checked" $(BUILD)/tests/drc_seed_left_out.log
+	python3 -c 'import json, sys; unchecked = [set(json.load(open(path))["unchecked"]) for path in sys.argv[1:]]; \
+	  sys.exit(not unchecked[1] > unchecked[0])' $(BUILD)/tests/drc_sweep_all.json $(BUILD)/tests/drc_seed_left_out.json
+	report=$(firstword $(DRC_SWEEP_DIRS))/report.json; \
+	  head -c $$(( $$(wc -c < $$report) / 2 )) $$report > $(DRC_CUT_DIR)/report.json
+	ln -sfn $(abspath $(firstword $(DRC_SWEEP_DIRS)))/drc $(DRC_CUT_DIR)/drc
+	ln -sfn $(abspath $(firstword $(DRC_SWEEP_DIRS)))/layout $(DRC_CUT_DIR)/layout
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CUT_DIR) $(DRC_SWEEP_REST) > $(BUILD)/tests/drc_cut_report.log 2>&1; \
+	  test $$? -eq 2 && grep "cannot check: .*cut short" $(BUILD)/tests/drc_cut_report.log
 
 # MODELS AND BENCH
 .PHONY: model model-test bench-signoff ci

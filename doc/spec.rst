@@ -488,8 +488,10 @@ RTL freeze.
 Regions
 ~~~~~~~
 
-The coordinates below are for the first estimate's outline of 190 x 126 um,
-with y = 0 at the south edge. The floorplan script places every macro by query from these rules.
+The coordinates below are those of the release layout, on the die of
+210.384 x 140.400 um with y = 0 at the south edge and x = 0 at the west edge.
+The floorplan script places every macro by query from these rules, and a
+placement keep-out of 1.08 um surrounds each macro.
 
 .. list-table::
    :header-rows: 1
@@ -499,27 +501,73 @@ with y = 0 at the south edge. The floorplan script places every macro by query f
      - place (um)
      - contents
    * - north band
-     - y 90 to 126
+     - y 94.92 to 140.4
      - each core's ingress and return registers under its pin group, in the
        top 20 um, and ARB, RRB, DSC, AG1, AG2 and TCMP above the central column
    * - bank row
-     - y 44 to 90
-     - west pair (banks 0 and 1) from x 10, east pair (banks 2 and 3) ending at
-       x 180, macros at y 46 to 88
+     - y 50.76 to 94.92
+     - west pair (banks 0 and 1) from x 24.57, east pair (banks 2 and 3)
+       ending at x 185.848, macros at y 51.84 to 93.84
    * - bank channels
-     - 12 um between the banks of each pair
+     - 12.008 um between the banks of each pair, x 41.29 to 53.298 and
+       157.12 to 169.128
      - bank hold registers, bank address and control drivers
    * - central column
-     - x 57 to 133, in the bank row
-     - tag row at its top (y 80 to 86), crossbar and filter lanes below it
+     - x 70.018 to 140.4, in the bank row
+     - tag row at its top (y 87.84 to 93.84), crossbar and filter lanes below it
    * - side strips
-     - x 0 to 10 and 180 to 190, in the bank row
-     - pass-through stage 1 (west) and stage 2 (east)
+     - x 0 to 24.57 and 185.848 to 210.384, in the bank row
+     - pass-through stage 1 (west) and stage 2 (east), held in the regions
+       ``pass_stage1`` (x 1.08 to 7.08) and ``pass_stage2`` (x 203.304 to
+       209.304), both from y 40.76 to 104.92
    * - south band
-     - y 0 to 44
+     - y 0 to 50.76
      - fill response register, fill buffer, miss table and fill queue at the
        fill pins in the middle, pending buffer and launch registers along the
        band, reset boundary flop and clock entry
+
+The macros are placed as follows (lower-left corner of each outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 20 12
+
+   * - instance
+     - macro
+     - place (um)
+     - orientation
+   * - ``u_bank.g_bank[0].u_mem.u_macro``
+     - ``fakeram_256x64``
+     - 24.57, 51.84
+     - MY
+   * - ``u_bank.g_bank[1].u_mem.u_macro``
+     - ``fakeram_256x64``
+     - 53.298, 51.84
+     - R0
+   * - ``u_bank.g_bank[2].u_mem.u_macro``
+     - ``fakeram_256x64``
+     - 140.4, 51.84
+     - MY
+   * - ``u_bank.g_bank[3].u_mem.u_macro``
+     - ``fakeram_256x64``
+     - 169.128, 51.84
+     - R0
+   * - ``u_tag.g_copy[0].g_way[0].u_mem.u_macro``
+     - ``fakeram7_64x28``
+     - 72.144, 87.84
+     - MY
+   * - ``u_tag.g_copy[0].g_way[1].u_mem.u_macro``
+     - ``fakeram7_64x28``
+     - 90.018, 87.84
+     - R0
+   * - ``u_tag.g_copy[1].g_way[0].u_mem.u_macro``
+     - ``fakeram7_64x28``
+     - 105.732, 87.84
+     - MY
+   * - ``u_tag.g_copy[1].g_way[1].u_mem.u_macro``
+     - ``fakeram7_64x28``
+     - 123.606, 87.84
+     - R0
 
 Each bank pair is mirrored, with the bank west of the channel in MY and the one
 east of it in R0, so the pins of both banks face the channel. Read data (all
@@ -527,14 +575,15 @@ east of it in R0, so the pins of both banks face the channel. Read data (all
 channel and reaches the crossbar through the top of the south band. Write data
 enters from the same side, and bank addresses enter from the top. The four tag
 macros form one row, as two pairs (copy A west, copy B east) mirrored in the
-same way about a 4 um pin channel each, 68.5 um wide in all. The tag read data
-goes up to the compare directly above the row.
+same way about a 3.244 um pin channel each, 66.092 um wide in all (x 72.144 to
+138.236). The tag read data goes up to the compare directly above the row.
 
-The central column is 75 um wide, because the tag row does not fit a narrower
-one and the pass-through stages need only 10 um beside the pairs. Below the tag
-row it leaves 75 x 34 um (2,550 um2) for the crossbar and filter lanes. Their
-784 flops and 2,240 product bits in the factored form take about 1,300 um2 by
-this estimate, 51% before timing repair. The first placed run gives the figure.
+The central column is 70.382 um wide, which is the tag row with 2.16 um on each
+side. The core's width beyond the bank row goes to the side strips. Below the
+tag row it leaves 70.4 x 36.0 um (2,534 um2) for the crossbar and filter lanes.
+Their 784 flops and 2,240 product bits in the factored form take about 1,300
+um2 by this estimate, 51% before timing repair. The first placed run gives the
+figure.
 
 Pins
 ~~~~
