@@ -76,10 +76,11 @@ PASS, 2,272 nets routed with 0 violations, 38 of 38 supply pins joined, worst
 boundary setup +432.7 ps (SS), hold +64.8 ps (FF), largest outside share
 216.8 of 500 ps (runs/release_1_3.rst).
 
-Not yet run on the release 1.3 layout: the release run, the DRC runs over
-every window (sign-off's drc draws a fifth
-of them), and a new record of runs/signoff.csv (the full run's record check
-passes against release 1.2's figures).
+Not yet run on the release 1.3 layout: the release run (under way), the DRC
+sweep by seed (sign-off's drc draws a fifth of the windows; on release 1.2,
+20 seeds checked 314 of the 330 windows with 0 violations, and no seed drew
+the other 16, runs/drc_sweep.rst), and a new record of runs/signoff.csv (the
+full run's record check passes against release 1.2's figures).
 
 ## Status
 
@@ -130,6 +131,7 @@ Open, as listed in signoff/pending with reason and stand-in:
 | row | reason |
 | --- | --- |
 | gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input, so a mode needs about 7.3 hours against its 60-minute time-out (runs/audit_third.rst). In func the cost lies in the timer's clock reconvergence pessimism removal (runs/search_cost.rst); in shift the same pace is not explained. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions, and the clock report stands in for clocks |
+| drc_sweep_windows | the DRC sweep by seed leaves 16 of the die's 330 windows unchecked (ten inside the data macros), which sign-off draws about 1% of the time a seed; not yet run on the release 1.3 layout (runs/drc_sweep.rst) |
 
 The flat timing's TT and FF hold gap of release 1.2 is closed: its cause was
 the flow's extraction (runs/flat_timing_extraction.rst), and on release 1.3's
