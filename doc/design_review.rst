@@ -269,8 +269,9 @@ imprecise. Every cover is marked planned until its run exists.
    * - P10
      - The region coordinates are those of the first outline of 190 x 126 um.
      - low
-     - None: the floorplan script places each macro by query from the rules,
-       and the placed coordinates are in the run records.
+     - The Regions table gives the release layout's coordinates and each
+       macro's place by instance (release 1.3). The floorplan script still
+       places each macro by query from the rules.
      - floorplan check
    * - A1
      - A quad attaches to an open RRB entry and ARB writes the requester table
