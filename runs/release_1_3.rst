@@ -3,9 +3,11 @@ Release 1.3
 
 Release 1.3 adds the ``no_attach`` defeature bit (interface specification,
 Descriptor fields) to release 1.2's layout by a metal-only ECO on spare cells
-designed into a new base. This record is written as the release is built. The
-release commit, the clean-clone ``make signoff`` on it and the release run are
-still to be recorded below.
+designed into a new base. The release candidate is commit d2ebbca: ``make
+signoff`` in a clean clone passed every step (SIGNOFF OPEN), and the release
+run on the same build gave SIGNOFF FAIL on the four audit-bound checks only.
+The DRC sweep by seed has not yet been run on this layout, so the release is
+not closed.
 
 Base
 ----
@@ -223,8 +225,38 @@ Sign-off's verdict (``build/signoff/full``)::
    SIGNOFF OPEN gelada_tmu (not signed off): 26 passed; open: clocks, sdc, constrained, exceptions
 
 gatesim ran all 12 bench runs, no_attach among them, on the ECO's netlist.
-The release run (``signoff run signoff/gelada_tmu.toml --release --out
-build/signoff/release``) on the same build started at 20:16 UTC.
+
+Release run
+-----------
+
+``signoff run signoff/gelada_tmu.toml --release --out build/signoff/release
+-j 8`` on the same build, 20:16 to 21:33 UTC (77 minutes), exit 1::
+
+   PASS  bench        15 of 15 items passed, 363 s
+   PASS  equiv        6 of 6 items passed, 646 s
+   PASS  frozen       10 of 10 items passed, 667 s
+   PASS  slack        36 of 36 items passed, 915 s
+   PASS  rtl          7 of 7 items passed, 1734 s
+   PASS  routing      6 of 6 items passed, 2055 s
+   PASS  ir           2 of 2 items passed, 2140 s
+   PASS  gatesim      24 of 24 items passed, 2175 s
+   PASS  drc          3 of 3 items passed, 2304 s
+   PASS  mutants      2 of 2 items passed, 2421 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL gelada_tmu (not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions
+
+The four failed checks are the audit-bound rows, whose audit session ran out
+its 60-minute time-out as in releases 1.0 to 1.2; the release bars allow no
+open item.
+
+runs/signoff.csv was recorded again on the same build by ``signoff run
+signoff/gelada_tmu.toml --only size,placement,routing,power,ir,slack,goals
+--record --out build/signoff/record -j 2`` (20:34 to 21:33 UTC). It wrote 9
+figures (cell area 13,304 um2, hold 6.2 ps, power 68.04 mW, setup 3.6 ps,
+69,573 synthesized cells, wire 746,753 um among them); its goals check failed
+on the three bench figures, which that run does not measure, and the bench
+rows of the file are unchanged.
 
 The cluster trial (``make cluster-trial`` and ``make cluster-trial-bad`` on
 the same build, 20:28 to 20:33 UTC) passes on the new views: 2,272 nets
@@ -233,8 +265,9 @@ worst boundary setup +432.7 ps (SS, cores in), hold +64.8 ps (FF, cores out),
 largest outside share 216.8 of 500 ps (``ret0_ready`` at SS; release 1.2's
 largest was 174.0). The bad cases fail the trial as before.
 
-Not run yet on this layout: sign-off's drc over every window by seed, and a
-new record of runs/signoff.csv. The
+Not run yet on this layout: sign-off's drc over every window by seed. On
+release 1.2's layout 20 seeds check 314 of the 330 windows (runs/drc_sweep.rst),
+and the draw moves with the layout. The
 abstract comparison (``make views-lef-compare``) ran on the working build,
 whose ECO DEF is the same: the ECO's LEF equals the base's apart from the
 stamp (20,624 lines), and the bad case (a pin on the wrong edge) fails it.
