@@ -5,6 +5,18 @@ Each release is a commit of the block with ``make signoff`` run in a clean
 clone and the sign-off command's release run on the same build. The records
 of each release give the report lines.
 
+Release 1.3 (candidate)
+-----------------------
+
+The candidate is commit d2ebbca (runs/release_1_3.rst). It carries the
+``no_attach`` defeature bit, the one RTL change after the freeze, into the
+layout by a metal-only ECO on 15 of 960 spare cells designed into a new base.
+Frozen passes against the base's routed DEF (0 cells added, removed, resized
+or moved; 37 nets on M1 to M7), equiv proves all 17,543 registers, and the
+flat timing meets its bar on the flow's own extraction. ``make signoff`` gave
+SIGNOFF OPEN and the release run SIGNOFF FAIL on the four audit-bound checks
+only. The DRC sweep by seed has not run on this layout yet.
+
 Release 1.2
 -----------
 

@@ -12,7 +12,10 @@ other half.
 
 ![Release 1.2 layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column, signal wiring over the cells](runs/route_release_1_2.png)
 
-**The block is not signed off, and release 1.3 is not yet recorded.**
+**The block is not signed off.** Release 1.3's candidate (commit d2ebbca)
+gets SIGNOFF OPEN from `make signoff` in a clean clone and SIGNOFF FAIL from
+the release run, both on the four audit-bound checks alone; its DRC sweep by
+seed is still to run, so the release is not closed.
 Release 1.2 (commit bbf6ee0) is the last recorded release: SIGNOFF OPEN from
 the sign-off command's whole run and SIGNOFF FAIL from its release run, both
 on the four audit-bound checks (sdc, exceptions, clocks, constrained) alone,
@@ -31,7 +34,7 @@ the ECO's layout, sign-off's frozen, equiv, slack and electrical checks pass
 (0 cells added, removed, resized or moved; 37 nets routed again on M1 to M7;
 M8 and M9 unchanged). `make signoff` at the release candidate d2ebbca passed
 every step (SIGNOFF OPEN on the four audit-bound checks only, frozen and the
-goals passing); the release run is under way.
+goals passing), and the release run failed on those four checks alone.
 
 ## Targets and results
 
@@ -76,11 +79,11 @@ PASS, 2,272 nets routed with 0 violations, 38 of 38 supply pins joined, worst
 boundary setup +432.7 ps (SS), hold +64.8 ps (FF), largest outside share
 216.8 of 500 ps (runs/release_1_3.rst).
 
-Not yet run on the release 1.3 layout: the release run (under way), the DRC
-sweep by seed (sign-off's drc draws a fifth of the windows; on release 1.2,
+Release run on the same build: SIGNOFF FAIL, 26 passed, failed clocks, sdc,
+constrained and exceptions only; runs/signoff.csv was recorded again on this
+layout. Not yet run on the release 1.3 layout: the DRC sweep by seed (sign-off's drc draws a fifth of the windows; on release 1.2,
 20 seeds checked 314 of the 330 windows with 0 violations, and no seed drew
-the other 16, runs/drc_sweep.rst), and a new record of runs/signoff.csv (the
-full run's record check passes against release 1.2's figures).
+the other 16, runs/drc_sweep.rst).
 
 ## Status
 
