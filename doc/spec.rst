@@ -605,27 +605,33 @@ on M4. Both layers have a 0.048 um pitch, and pins stand at two tracks
      - per core, core 0 at the west: request (206) then return (138)
      - 1,376
      - 132.1
-     - 190, 70% used
+     - 210.4, 63% used
    * - south
      - fill request (42) and fill response (258) in the middle, with ``clk``,
        ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
        (20) beside them
      - 320
      - 30.7
-     - 190
+     - 210.4
    * - west
      - ``pt_in[287:0]``
      - 288
      - 27.6
-     - 126, within the bank row's 42 um
+     - 140.4, within the banks' 42 um
    * - east
      - ``pt_out[287:0]``
      - 288
      - 27.6
-     - 126, within the bank row's 42 um
+     - 140.4, within the banks' 42 um
 
-Each core's group of 344 pins spans 33 um, centred in its quarter of the north
-edge (47.5 um), with its ingress and return registers within 20 um of the pins.
+Each core's group of 344 pins spans 32.9 um inside its quarter of the north
+edge (51.5 um, the quarters running from x 2.16 to 208.224), with its ingress
+and return registers within 20 um of the pins. In the release layout the groups
+lie at x 20.748 to 53.676, 65.868 to 98.796, 111.66 to 144.588 and 156.78 to
+189.708, each at the side of its quarter nearer the centre. The fill pins lie
+at x 73.644 to 102.348 and the clock, reset and test pins just west of them at
+x 71.724 to 73.548. The pass-through pins lie beside the banks, at y 64.716
+to 92.268 on the west edge and y 61.836 to 89.388 on the east edge.
 
 Pass-through
 ~~~~~~~~~~~~

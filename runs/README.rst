@@ -186,9 +186,10 @@ layout (d2ebbca). It was renewed by ``signoff run signoff/gelada_tmu.toml
 which rewrote the figures of those checks; the bench figures did not change.
 The record check compares later runs with it.
 
-``route_release_1_2.png`` is drawn by ``flow/images.tcl`` (``IMAGE_ROUTED``)
-from release 1.2's routed DEF and reduced to eight colours by
-``scripts/png_palette.py``. The history of the releases is in
+``route_release_1_3.png`` is drawn by ``flow/images.tcl`` (``IMAGE_ROUTED``)
+from the routed DEF of the release 1.3 candidate's ECO (d2ebbca, sha256
+db26f077…) and reduced to eight colours by ``scripts/png_palette.py``;
+``route_release_1_2.png`` is release 1.2's, drawn the same way. The history of the releases is in
 `releases.rst <releases.rst>`_.
 
 Other records: `stall_broadcast.rst <stall_broadcast.rst>`_ (stall and

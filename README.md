@@ -10,7 +10,7 @@ stages. It is one flat hard block on ASAP7, closed at 1.0 GHz, with its own
 static drop held to half the rail limit so that the cluster grid keeps the
 other half.
 
-![Release 1.2 layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column, signal wiring over the cells](runs/route_release_1_2.png)
+![Release 1.3 layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column, signal wiring over the cells](runs/route_release_1_3.png)
 
 **The block is not signed off.** Release 1.3's candidate (commit d2ebbca)
 gets SIGNOFF OPEN from `make signoff` in a clean clone and SIGNOFF FAIL from
