@@ -250,6 +250,15 @@ The four failed checks are the audit-bound rows, whose audit session ran out
 its 60-minute time-out as in releases 1.0 to 1.2; the release bars allow no
 open item.
 
+The four checks were tried once more on the same build, alone, with sign-off
+1.6d (``signoff run signoff/gelada_tmu.toml --only
+clocks,sdc,constrained,exceptions --out build/signoff/audit_retry -j 2``,
+22:03 to 00:32 UTC the next day, beside the DRC sweep). The audit ran one mode
+after the other and stopped at the time-out in both, at 322 of 2,263 ports in
+func and 297 in shift, against 368 and 388 in the release run on a quieter
+machine. The verdict was SIGNOFF PARTIAL with the four checks open on their
+pending rows, so nothing changed.
+
 runs/signoff.csv was recorded again on the same build by ``signoff run
 signoff/gelada_tmu.toml --only size,placement,routing,power,ir,slack,goals
 --record --out build/signoff/record -j 2`` (20:34 to 21:33 UTC). It wrote 9
