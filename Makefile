@@ -226,18 +226,18 @@ ir-share-bad: $(IR_DIR)/VSS.sp scripts/ir_share.py tests/cases/ir_voltage_off.aw
 # DRC SWEEP
 # Sign-off's drc deck runs on a fifth of the die's windows, drawn by --seed.
 # A run writes all its window files before the deck starts, so the windows of
-# seeds 0 to 44 were read from runs stopped early on the release 1.2 layout.
-# Each seed below was the one that added most windows at its turn, and none of
-# them is covered by the others. They check 314 of the 330 windows, because
+# 252 seeds were read from runs stopped early on the release 1.3 layout. Each
+# seed below was the one that added most windows at its turn, and none of
+# them is covered by the others. They check 329 of the 330 windows, because
 # windows over the banks are seldom drawn, so the script still fails. The draw
 # moves with the layout: check the union again on each new layout.
-DRC_SEEDS = 1 5 17 8 28 23 6 29 12 18 30 21 33 11 15 19 22 24 36 43
+DRC_SEEDS = 1 5 13 1007 60 15 18 51 17 8 11 24 84 21 30 119 72 213 63 29 12 36 110 138 202
 DRC_SWEEP_DIRS = $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
 PYTHON_EXE ?= python3
 
 drc-sweep: scripts/drc_windows.py
 	mkdir -p $(BUILD)/signoff
-	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I SEED sh -c \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 3 -I SEED sh -c \
 	  'signoff run signoff/gelada_tmu.toml --only drc --seed SEED --out $(BUILD)/signoff/drc_seedSEED -j 4 \
 	    > $(BUILD)/signoff/drc_seedSEED.log 2>&1; echo "seed SEED: $$(tail -1 $(BUILD)/signoff/drc_seedSEED.log)"'
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SWEEP_DIRS) --json $(BUILD)/signoff/drc_sweep.json

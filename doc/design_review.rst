@@ -375,7 +375,7 @@ imprecise. Every cover is marked planned until its run exists.
      - The ECO's GDS is streamed in a flow variant of its own (specification, No-attach ECO, Routing and checks). If its DEF comes from a scratch session in another folder, as the held-wire method of U13 does, the closing notes (ECOs) say the GDS loses its signal vias with warnings only.
      - low
      - The GDS is streamed by the flow variant's own stage from its results folder.
-     - sign-off drc and lvs on the ECO layout (planned)
+     - sign-off drc and lvs on the ECO layout in make signoff at d2ebbca (pass), and the DRC sweep by seed on it
    * - U19
      - The specification's Status still reads "at commit COMMIT", its Spare cells part gives no starting utilization with and without the spares that the change request asks for, and its Regions still give the first outline's coordinates, so the islands' places beside ARB and the tag row cannot be read from it.
      - low

@@ -203,3 +203,7 @@ the flat timing's SS hold gap. `search_cost.rst <search_cost.rst>`_ measures
 what one timer search from an input costs, the unit of the audit's port
 census. `flat_timing_extraction.rst <flat_timing_extraction.rst>`_ gives the
 cause and fix of the flat timing's TT and FF hold gap (the flow's extraction).
+`drc_sweep.rst <drc_sweep.rst>`_ records the DRC sweep by seed on the release
+1.2 and 1.3 layouts, and ``drc_sweep_1_3.json`` is the output of
+``scripts/drc_windows.py --json`` on the release 1.3 sweep (the windows of
+each seed).

@@ -1,23 +1,21 @@
-DRC sweep of the release 1.2 layout
-===================================
+DRC sweep by seed
+=================
 
 On ASAP7, sign-off's drc check runs the flow's KLayout deck on 66 of the
-die's 330 windows, a fifth of them, and ``--seed N`` draws another 66. The
+die's 330 windows, a fifth of them, and ``--seed N`` draws another 66. Each
 release records runs of ``signoff run signoff/gelada_tmu.toml --only drc
 --seed N``, each in its own folder ``build/signoff/drc_seedN``, until every
 window has been checked once. ``make drc-sweep`` runs the seeds of
-``DRC_SEEDS`` two at a time with ``-j 4`` each, and ``scripts/drc_windows.py``
+``DRC_SEEDS`` three at a time with ``-j 4`` each, and ``scripts/drc_windows.py``
 then names the windows of every run and forms their union. It exits 1 when a
 window is left unchecked or a run failed, and 2 when a report or window file
 cannot be read.
 
-The sweep below ran on the release 1.2 layout, in a clean clone at bbf6ee0
-with the release build (routed GDS sha256 ce48777f2def…, DEF ce05a89ec6a7…).
-The release 1.3 layout will get the same sweep. The 20 seeds together check
-314 of the 330 windows, and every run passed with 0 violations. The other 16
-windows were never drawn by any seed that was read, and the sweep cannot
-cover them at a reasonable cost (see Unchecked windows below), so
-``scripts/drc_windows.py`` fails on this sweep and the miss stays listed.
+On the release 1.3 layout 25 seeds check 329 of the 330 windows, every run
+with 0 violations. The one window left, ``x06y06`` inside bank 1, was drawn by
+none of the 252 seeds read. On the release 1.2 layout 20 seeds checked 314
+windows. In both cases ``scripts/drc_windows.py`` fails on the sweep, and the
+miss stays listed.
 
 Windows
 -------
@@ -44,27 +42,351 @@ note all stop the script with exit 2.
 The draw
 --------
 
-* Seed 0 is the default. The full and release runs of ``make signoff`` on
-  this layout and a run with ``--seed 0`` drew the same 66 windows in the
-  same order.
-* A seed draws the same windows again on the same layout. For 22 seeds
-  (0, 2, 5, 6, 8, 10 to 12, 15, 17 to 19, 21 to 24, 28 to 30, 33, 36 and 43)
-  the windows were first read from a run stopped early, and the full run
-  then drew the same 66.
+* Seed 0 is the default. On both layouts the full and release runs of
+  ``make signoff`` drew the same 66 windows as a run with ``--seed 0``.
+* A seed draws the same windows again on the same layout. On release 1.3
+  the windows of every seed run in full (31 seeds) were first read from a
+  run stopped early, and the full run then drew the same 66. On release 1.2
+  the same held for 22 seeds.
 * The draw also depends on the layout. On an earlier layout of the same die
-  the default run shared 59 of its 66 windows with release 1.2's. The seeds
-  below are therefore those of release 1.2 only, and the union must be
-  checked again on every new layout.
-* The draw is not uniform. Over the 45 seeds read (0 to 44), each window
-  was drawn in 20% of them on average, but the 16 windows that lie wholly
-  inside the four banks, where there are no cells and only the top-level
-  wires and straps over the macros, were drawn 7 times in all (1% per window
-  and seed). Windows with few cells are drawn less often in general:
-  those with 1 to 300 cells (fill included) in 7% of the seeds, and those
-  with over 700 in 29%.
+  the default run shared 59 of its 66 windows with release 1.2's. Release
+  1.3's base differs from release 1.2's by the spare cells and the ECO's
+  wires, and there the seeds of release 1.2's sweep drew 63 to 65 of the
+  same windows each. Their union on release 1.3 is again 314 windows, but
+  one differs (``x14y09`` in place of ``x06y09``). The union must therefore
+  be checked again on every new layout.
+* The draw is not uniform. Over the 252 seeds read on release 1.3, a window
+  outside the banks was drawn in 21% of them on average, but the 16
+  windows that lie wholly inside the four banks, where there are no cells
+  and only the top-level wires and straps over the macros, were drawn
+  45 times in all (1.1% per window and seed). Release 1.2 gave
+  1% over 45 seeds. Windows with few cells are drawn less often in general:
+  on release 1.2, those with 1 to 300 cells (fill included) in 7% of the
+  seeds, and those with over 700 in 29%.
+
+Release 1.3
+-----------
+
+The sweep ran on the release 1.3 candidate's layout, in the clean clone at
+d2ebbca with the build of its ``make signoff`` (the ECO's routed GDS sha256
+fa5f9ab643af…, DEF db26f077de56…). Every run judged those two files.
 
 Choice of seeds
----------------
+~~~~~~~~~~~~~~~
+
+Seeds 0 to 235 and 1000 to 1015 were read from runs stopped once the window
+files were written (174 to 309 s each, three to seven at a time). Seeds were run in
+full while the reading went on, each time those that added most windows to
+the seeds already run or queued, starting with release 1.2's first four
+(1, 5, 17 and 8). Three seeds were run for a window over the banks that no
+other seed had drawn: 1007 (``x03y06``), 202 (``x15y06``) and 213
+(``x18y09``). In all, 31 seeds were run in full. Six of them (7, 10, 19, 40,
+47 and 62) are covered by the others, so ``DRC_SEEDS`` leaves them out, and
+every seed that is left checks at least one window that no other seed of the
+list checks. The reading stopped at 252 seeds, with ``x06y06`` still undrawn,
+because a run takes about 25 minutes and the work had to land.
+
+Results
+~~~~~~~
+
+The table gives the seeds in the order of ``DRC_SEEDS``, with the windows
+each adds to the union of those above it. The runs went three at a time from
+22:20 to 02:57 UTC, beside the stopped runs and, until 00:32, the audit
+retry (runs/release_1_3.rst). Each took 18.6 to 25.5 minutes (``drc`` is the
+check's own time, ``run`` the whole command).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - new
+     - union
+     - drc, violations
+     - stock markers
+     - drc s
+     - run min
+   * - 1
+     - 66
+     - 66
+     - 66
+     - pass, 0
+     - 77,705
+     - 1361
+     - 22.8
+   * - 5
+     - 66
+     - 55
+     - 121
+     - pass, 0
+     - 78,045
+     - 1226
+     - 20.5
+   * - 13
+     - 66
+     - 45
+     - 166
+     - pass, 0
+     - 76,711
+     - 1270
+     - 21.2
+   * - 1007
+     - 66
+     - 32
+     - 198
+     - pass, 0
+     - 76,084
+     - 1524
+     - 25.5
+   * - 60
+     - 66
+     - 25
+     - 223
+     - pass, 0
+     - 79,275
+     - 1389
+     - 23.2
+   * - 15
+     - 66
+     - 20
+     - 243
+     - pass, 0
+     - 77,144
+     - 1417
+     - 23.7
+   * - 18
+     - 66
+     - 18
+     - 261
+     - pass, 0
+     - 76,234
+     - 1344
+     - 22.4
+   * - 51
+     - 66
+     - 14
+     - 275
+     - pass, 0
+     - 78,205
+     - 1300
+     - 21.7
+   * - 17
+     - 66
+     - 11
+     - 286
+     - pass, 0
+     - 77,677
+     - 1192
+     - 19.9
+   * - 8
+     - 66
+     - 7
+     - 293
+     - pass, 0
+     - 76,695
+     - 1206
+     - 20.1
+   * - 11
+     - 66
+     - 7
+     - 300
+     - pass, 0
+     - 78,246
+     - 1179
+     - 19.7
+   * - 24
+     - 66
+     - 5
+     - 305
+     - pass, 0
+     - 78,351
+     - 1392
+     - 23.3
+   * - 84
+     - 66
+     - 4
+     - 309
+     - pass, 0
+     - 77,770
+     - 1194
+     - 19.9
+   * - 21
+     - 66
+     - 3
+     - 312
+     - pass, 0
+     - 78,277
+     - 1404
+     - 23.5
+   * - 30
+     - 66
+     - 3
+     - 315
+     - pass, 0
+     - 77,181
+     - 1284
+     - 21.4
+   * - 119
+     - 66
+     - 3
+     - 318
+     - pass, 0
+     - 77,822
+     - 1111
+     - 18.6
+   * - 72
+     - 66
+     - 2
+     - 320
+     - pass, 0
+     - 77,409
+     - 1241
+     - 20.7
+   * - 213
+     - 66
+     - 2
+     - 322
+     - pass, 0
+     - 77,974
+     - 1436
+     - 24.0
+   * - 63
+     - 66
+     - 1
+     - 323
+     - pass, 0
+     - 78,049
+     - 1378
+     - 23.0
+   * - 29
+     - 66
+     - 1
+     - 324
+     - pass, 0
+     - 79,202
+     - 1365
+     - 22.8
+   * - 12
+     - 66
+     - 1
+     - 325
+     - pass, 0
+     - 80,362
+     - 1363
+     - 22.8
+   * - 36
+     - 66
+     - 1
+     - 326
+     - pass, 0
+     - 76,659
+     - 1318
+     - 22.0
+   * - 110
+     - 66
+     - 1
+     - 327
+     - pass, 0
+     - 76,340
+     - 1215
+     - 20.3
+   * - 138
+     - 66
+     - 1
+     - 328
+     - pass, 0
+     - 76,602
+     - 1156
+     - 19.3
+   * - 202
+     - 66
+     - 1
+     - 329
+     - pass, 0
+     - 76,776
+     - 1528
+     - 25.5
+
+The six seeds left out passed as well with 0 violations (74,580 to 78,533
+stock markers, 20.1 to 23.9 minutes). The stock markers are those of the 14
+rules that stock blocks break too, which sign-off does not judge. The script
+on the 25 folders ends as follows, and its whole output is kept in
+``drc_sweep_1_3.json`` (written by ``scripts/drc_windows.py --json``), which
+lists the windows of each seed.
+
+::
+
+   seed 138: drc pass, 0 violations, 1156 s, 66 windows, 1 new (build/signoff/drc_seed138)
+   seed 202: drc pass, 0 violations, 1528 s, 66 windows, 1 new (build/signoff/drc_seed202)
+   union: 329 of 330 windows checked
+   FAIL: 1 windows never checked: x06y06
+   DRC WINDOWS FAIL
+
+The map gives, for each window, the first seed of the table that checked it
+(rows from the north, columns from the west, ``.`` never checked).
+
+::
+
+   y14   1  15  18   5  11  17  17  13  24  13  15  13  13   1  13   5  13   5   5  17  15  63
+   y13  15  60  15   5  13   1 1007   1   1   1   1   1  15   1   5   5  51   5  18   1  17 213
+   y12  13  15   5   1  13 1007   1 1007   1   5  13   1   1   1  13   1 1007 1007  15   5 1007  51
+   y11  17  51  13   5  60  51 1007  13   5   1   1   1  13   1   1   5  15   5   5 1007   1  29
+   y10  13   5 1007 1007  13  60   1  13  13   1   1  51  60   5  11  60  60  13 1007  13 1007  15
+   y09   1  13 1007  51  13  18  72  84   1  13  24   5  60 119  18  72   1   5 213  18   8   5
+   y08   5 1007   1  30   1   5 110   1 1007  15   1   1   5   5   5  30  60   5 138 1007  13  24
+   y07   8  51  60  36  13  13  84  11   1   1 1007   1  18  13 1007   5  13  13 119  11   5  51
+   y06  18   1  24 1007  24  60   .  51  18   5  13  13  13  18  30 202   8  60  21  51   1  11
+   y05   5   5  15  15  18   1   1   5  21   5   1  15 1007  13  60  18  13  11  18  60   1  11
+   y04 1007  13   5  13 1007  13   1  60  13  60   5   1   5  13   5  60  13  60   5  15   1  21
+   y03 1007  15   1   5  60   1   1  18   8  18  84  18  51 119   5   1   5   1   1   1 1007  17
+   y02  13   5  17  84  60   1  13   1  17  15  15   8   1  51   1  17   5   5  18   1  17   8
+   y01   1 1007   1  60   5  13 1007 1007   5  51   5   1  15 1007   5  17  15  18  60   1   5   5
+   y00  12  13   5   5  60   1 1007  60  60 1007  51   8   1 1007 1007   1   5  18   5   1  13  60
+         0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18  19  20  21
+
+Unchecked window
+~~~~~~~~~~~~~~~~
+
+``x06y06`` (x 57.38 to 66.94 um, y 56.16 to 65.52 um) lies wholly inside
+bank 1 (``u_bank.g_bank[1].u_mem.u_macro``, x 53.298 to 70.018 um, y 51.84 to
+93.84 um). Sign-off takes the SRAM macros as black boxes with their LEF pins,
+and the bank's pins lie on its west edge, outside the window, so the deck
+would see only the top-level wires and the supply straps and vias over the
+macro there. The other three windows inside bank 1 and all 12 inside the
+other banks hold the same kinds of shapes and were checked clean. At about
+1.1% a seed, another 90 stopped runs would be needed on average to draw it,
+and then one full run. That was not done, so the die is not covered, ``make
+drc-sweep`` fails on this layout, and the miss stays listed.
+
+Checks of the script
+~~~~~~~~~~~~~~~~~~~~
+
+``make drc-sweep-bad`` passed on these folders. With seed 1 left out, the
+script reports 3 windows never checked instead of 1 (``x00y14`` and
+``x16y09`` are seed 1's alone) and exits 1. With the first run's
+``report.json`` cut to half its length it stops with exit 2 and "not
+readable JSON (... cut short?)".
+
+Not run
+~~~~~~~
+
+* ``make drc-sweep`` was not run as one target. Its runs were started one by
+  one, at most three at a time, with the command and folders that it gives,
+  and its last step, the script on the 25 folders, was run as written.
+* Each seed was run in full once, so no full run was repeated.
+* The markers of the stock rules were not looked at.
+
+Release 1.2
+-----------
+
+The sweep ran on the release 1.2 layout, in a clean clone at bbf6ee0 with the
+release build (routed GDS sha256 ce48777f2def…, DEF ce05a89ec6a7…). Its 20
+seeds checked 314 of the 330 windows, and every run passed with 0 violations.
+``DRC_SEEDS`` now holds release 1.3's seeds, and release 1.2's were
+``1 5 17 8 28 23 6 29 12 18 30 21 33 11 15 19 22 24 36 43``, run two at a time.
+
+Choice of seeds
+~~~~~~~~~~~~~~~
 
 The windows of a seed can be read without a DRC run, because a run writes
 every window file before the deck starts. Seeds 0 and 2 to 44 were read this
@@ -74,14 +396,15 @@ time the one that added most windows to those already run or running, until
 none of seeds 0 to 34 added any. Seeds 35 to 44 were read while the last runs
 went, and two of them (36 and 43) each added one window over the banks and
 were run as well. Seeds 0, 2 and 10 were run in full early in that order, but
-the later seeds cover all their windows, so ``DRC_SEEDS`` leaves them out.
+the later seeds cover all their windows, so release 1.2's ``DRC_SEEDS`` left
+them out.
 Every seed that is left checks at least one window that no other seed of the
 list checks.
 
 Results
--------
+~~~~~~~
 
-The table gives the seeds in the order of ``DRC_SEEDS``, with the windows
+The table gives the seeds in the order of release 1.2's ``DRC_SEEDS``, with the windows
 each adds to the union of those above it. Each run took 17 to 29 minutes on
 a machine shared with other jobs (``drc`` is the check's own time, ``run``
 the whole command).
@@ -258,7 +581,7 @@ the whole command).
      - 1303
      - 21.8
 
-Seeds 0, 2 and 10, which ``DRC_SEEDS`` leaves out, passed as well with 0
+Seeds 0, 2 and 10, which release 1.2's ``DRC_SEEDS`` left out, passed as well with 0
 violations (79,043, 75,510 and 76,085 stock markers, 26.0, 25.1 and 28.2
 minutes). The stock markers are those of the 13 rules that stock blocks
 break too, which sign-off does not judge. The script on the 20 folders ends
@@ -296,7 +619,7 @@ The map gives, for each window, the first seed of the table that checked it
         00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16 17 18 19 20 21
 
 Unchecked windows
------------------
+~~~~~~~~~~~~~~~~~
 
 The 16 windows left are those that the draw almost never picks:
 
@@ -317,7 +640,7 @@ check (``x03y07``, ``x03y08``, ``x06y09``, ``x15y07``, ``x15y08`` and
 ``x18y06``) were clean.
 
 Checks of the script
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make drc-sweep-bad`` passed on these folders. With seed 1 left out, the
 script reports 18 windows never checked instead of 16 (``x00y14`` and
@@ -328,7 +651,7 @@ drc check is marked failed, and 2 on a missing window marker file, on a
 report without the note of windows, and on a missing folder.
 
 Not run
--------
+~~~~~~~
 
 * ``make drc-sweep`` was not run as one target. Its runs were started one by
   one, at most two at a time, with the command and folders that it gives,
@@ -337,7 +660,7 @@ Not run
 * The markers of the stock rules were not looked at.
 
 Windows by seed
----------------
+~~~~~~~~~~~~~~~
 
 ::
 

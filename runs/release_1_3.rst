@@ -6,8 +6,9 @@ Descriptor fields) to release 1.2's layout by a metal-only ECO on spare cells
 designed into a new base. The release candidate is commit d2ebbca: ``make
 signoff`` in a clean clone passed every step (SIGNOFF OPEN), and the release
 run on the same build gave SIGNOFF FAIL on the four audit-bound checks only.
-The DRC sweep by seed has not yet been run on this layout, so the release is
-not closed.
+The DRC sweep by seed on the same build checks 329 of the die's 330 windows
+with 0 violations, and the one left (``x06y06``, inside bank 1) was drawn by
+no seed read.
 
 Base
 ----
@@ -274,9 +275,11 @@ worst boundary setup +432.7 ps (SS, cores in), hold +64.8 ps (FF, cores out),
 largest outside share 216.8 of 500 ps (``ret0_ready`` at SS; release 1.2's
 largest was 174.0). The bad cases fail the trial as before.
 
-Not run yet on this layout: sign-off's drc over every window by seed. On
-release 1.2's layout 20 seeds check 314 of the 330 windows (runs/drc_sweep.rst),
-and the draw moves with the layout. The
+The DRC sweep by seed (runs/drc_sweep.rst) ran on the same build, 22:20 UTC
+to 02:57 UTC, up to three seeds at a time: 25 seeds of ``DRC_SEEDS``, chosen
+from 252 seeds read from stopped runs, check 329 of the 330 windows, and
+each of the 31 seeds run in full passed with 0 violations. ``x06y06``, wholly
+inside bank 1, was drawn by no seed read. The
 abstract comparison (``make views-lef-compare``) ran on the working build,
 whose ECO DEF is the same: the ECO's LEF equals the base's apart from the
 stamp (20,624 lines), and the bad case (a pin on the wrong edge) fails it.

@@ -15,7 +15,8 @@ Frozen passes against the base's routed DEF (0 cells added, removed, resized
 or moved; 37 nets on M1 to M7), equiv proves all 17,543 registers, and the
 flat timing meets its bar on the flow's own extraction. ``make signoff`` gave
 SIGNOFF OPEN and the release run SIGNOFF FAIL on the four audit-bound checks
-only. The DRC sweep by seed has not run on this layout yet.
+only. The DRC sweep by seed checks 329 of the 330 windows with 0 violations
+(runs/drc_sweep.rst); the window left lies wholly inside bank 1.
 
 Release 1.2
 -----------

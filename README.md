@@ -14,8 +14,9 @@ other half.
 
 **The block is not signed off.** Release 1.3's candidate (commit d2ebbca)
 gets SIGNOFF OPEN from `make signoff` in a clean clone and SIGNOFF FAIL from
-the release run, both on the four audit-bound checks alone; its DRC sweep by
-seed is still to run, so the release is not closed.
+the release run, both on the four audit-bound checks alone. Its DRC sweep by
+seed checks 329 of the die's 330 windows with 0 violations; the last window,
+inside a data macro, was drawn by no seed read.
 Release 1.2 (commit bbf6ee0) is the last recorded release: SIGNOFF OPEN from
 the sign-off command's whole run and SIGNOFF FAIL from its release run, both
 on the four audit-bound checks (sdc, exceptions, clocks, constrained) alone,
@@ -81,9 +82,10 @@ boundary setup +432.7 ps (SS), hold +64.8 ps (FF), largest outside share
 
 Release run on the same build: SIGNOFF FAIL, 26 passed, failed clocks, sdc,
 constrained and exceptions only; runs/signoff.csv was recorded again on this
-layout. Not yet run on the release 1.3 layout: the DRC sweep by seed (sign-off's drc draws a fifth of the windows; on release 1.2,
-20 seeds checked 314 of the 330 windows with 0 violations, and no seed drew
-the other 16, runs/drc_sweep.rst).
+layout. DRC sweep by seed on the release 1.3 layout (`make drc-sweep`,
+sign-off's drc on 25 seeds, each drawing a fifth of the windows): 329 of the
+330 windows checked, every run with 0 violations; `x06y06`, wholly inside
+bank 1, was drawn by none of 252 seeds read (runs/drc_sweep.rst).
 
 ## Status
 
@@ -134,7 +136,7 @@ Open, as listed in signoff/pending with reason and stand-in:
 | row | reason |
 | --- | --- |
 | gelada_tmu:sdc, :exceptions, :clocks, :constrained | tool: the command's audit session traces each of 2,263 ports twice, one timer search a port, at 9 to 10 s an input, so a mode needs about 7.3 hours against its 60-minute time-out (runs/audit_third.rst). In func the cost lies in the timer's clock reconvergence pessimism removal (runs/search_cost.rst); in shift the same pace is not explained. Stand-ins: the early run on the routed DEF passes sdc, constrained and exceptions, and the clock report stands in for clocks |
-| drc_sweep_windows | the DRC sweep by seed leaves 16 of the die's 330 windows unchecked (ten inside the data macros), which sign-off draws about 1% of the time a seed; not yet run on the release 1.3 layout (runs/drc_sweep.rst) |
+| drc_sweep_windows | the DRC sweep by seed on the release 1.3 layout leaves one of the die's 330 windows unchecked (`x06y06`, wholly inside bank 1), because sign-off draws a window over the banks about 1.1% of the time a seed and none of 252 seeds read drew it; the other 15 bank windows were checked clean (runs/drc_sweep.rst) |
 
 The flat timing's TT and FF hold gap of release 1.2 is closed: its cause was
 the flow's extraction (runs/flat_timing_extraction.rst), and on release 1.3's
