@@ -12,18 +12,17 @@ other half.
 
 ![Release 1.3 layout: the bank row across the middle as two mirrored pairs, the tag macros along the top of the central column, signal wiring over the cells](runs/route_release_1_3.png)
 
-**The block is not signed off.** Release 1.3's candidate (commit d2ebbca)
-gets SIGNOFF OPEN from `make signoff` in a clean clone and SIGNOFF FAIL from
-the release run, both on the four audit-bound checks alone. Its DRC sweep by
-seed checks 329 of the die's 330 windows with 0 violations; the last window,
-inside a data macro, was drawn by no seed read.
-Release 1.2 (commit bbf6ee0) is the last recorded release: SIGNOFF OPEN from
-the sign-off command's whole run and SIGNOFF FAIL from its release run, both
-on the four audit-bound checks (sdc, exceptions, clocks, constrained) alone,
-whose audit session needs about 7.3 hours a mode against its 60-minute
-time-out.
+**The block is not signed off.** Release 1.3 (commit d2ebbca) is the last
+recorded release: SIGNOFF OPEN from `make signoff` in a clean clone and
+SIGNOFF FAIL from the release run, both on the four audit-bound checks (sdc,
+exceptions, clocks, constrained) alone, whose audit session needs about 7.3
+hours a mode against its 60-minute time-out (tried again with sign-off 1.6d
+on the release build: time-out again). Its DRC sweep by seed checks 329 of
+the die's 330 windows with 0 violations; the last window, inside a data
+macro, was drawn by no seed read. Release 1.2 (commit bbf6ee0) had the same
+verdicts (runs/releases.rst).
 
-Release 1.3 is under way (runs/release_1_3.rst). The RTL changed once after
+Release 1.3 is recorded in runs/release_1_3.rst. The RTL changed once after
 the freeze, at commit 2156c8f, in `tmu_arb` only: descriptor-write bit 44,
 `no_attach`, switches attaching off (specification, Status; design review,
 row A1). The change enters the layout as it would on a block whose base
@@ -33,14 +32,16 @@ spare cells, and a metal-only ECO maps the patch onto 15 of them. The base's
 whole sign-off run gives SIGNOFF OPEN on the four audit-bound checks only. On
 the ECO's layout, sign-off's frozen, equiv, slack and electrical checks pass
 (0 cells added, removed, resized or moved; 37 nets routed again on M1 to M7;
-M8 and M9 unchanged). `make signoff` at the release candidate d2ebbca passed
-every step (SIGNOFF OPEN on the four audit-bound checks only, frozen and the
-goals passing), and the release run failed on those four checks alone.
+M8 and M9 unchanged). `make signoff` at d2ebbca passed every step (SIGNOFF
+OPEN on the four audit-bound checks only, frozen and the goals passing), and
+the release run failed on those four checks alone. Later commits change
+documents, run records, the layout picture, signoff/pending and the seed list
+of `make drc-sweep` only.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone at commit d2ebbca, the
-release 1.3 candidate (runs/release_1_3.rst), on the no-attach ECO's layout,
+Figures come from `make signoff` in a clean clone at commit d2ebbca,
+release 1.3 (runs/release_1_3.rst), on the no-attach ECO's layout,
 unless a row says otherwise. Figures that rest on the SRAMs' typical-only
 view, derated by 10% at SS and FF, are estimates: the SRAM path slacks, the
 power and the IR drop, which add the macros' IR budgets to their workload
@@ -63,7 +64,7 @@ power.
 | clock-pin slew | 60 ps | 59.2 ps at SS, 51.4 at TT, 48.8 at FF (tree buffers) | `make clock-report` |
 | clock skew at registers, SS / TT / FF |  | 38.1 / 32.7 / 32.8 ps | `make clock-report` |
 | port registers from their mean | 30 ps at every corner | at most 18.5 ps (SS) | `make clock-report` |
-| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's markers in the windows drawn, LVS and routing checks pass; ASAP7 has no antenna rules | sign-off |
+| DRC, LVS, routing | clean | 0 DRC violations beyond a stock block's markers in the windows drawn, and in 329 of the die's 330 windows over 25 seeds; LVS and routing checks pass; ASAP7 has no antenna rules | sign-off, `make drc-sweep` |
 | outline | at most 29,540 um2, 1.5:1 east-west | 210.384 x 140.400 um (29,538 um2) | sign-off (goals) |
 | starting utilization | 53% | 55.1% with the spares and 54.7% without after detailed placement (57.6% after routing) | flow, sign-off |
 | SLVT share | at most 28% of cells | 0% | `make vt-share` |
@@ -96,8 +97,8 @@ the flow's final extraction to OpenRCX, one SPEF a corner, as sign-off
 extracts (runs/flat_timing_extraction.rst), and gives the specification's
 Regions the release outline's coordinates.
 
-Release 1.3 so far (working build at commit 82c9157 and later, which builds
-the same base and ECO DEFs as the release candidate):
+Release 1.3 in the working build (commit 82c9157 and later, which builds the
+same base and ECO DEFs as the release commit d2ebbca):
 
 | item | result |
 | --- | --- |
