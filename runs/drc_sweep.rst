@@ -33,8 +33,8 @@ ran on 66 of the die's 330 windows; --seed draws others", and the result of
 the check, and it does not record the seed, which the script takes from the
 folder's name. The script therefore places each window file on the window
 that holds the centres of most of its shapes, leaving out shapes larger than
-a window (straps, the die outline). In the runs below that window held 68%
-of the shapes or more, against at most 17% for any other. A file that cannot
+a window (straps, the die outline). In release 1.2's runs that window held
+68% of the shapes or more, against at most 17% for any other. A file that cannot
 be placed this way, two files on one window, a missing window or marker
 file, runs on different layouts, and a report without the drc check or its
 note all stop the script with exit 2.
