@@ -98,9 +98,20 @@ module gelada_tmu #(
 
   // Assertions look at the state only once the reset has reached every copy. The port
   // reset is low from the first edge in every simulation, so it also masks a random start state.
+  // Scan shift loads every register from its neighbour, so the checks stay off from a cycle
+  // in test mode until a reset has completed. The flag feeds the assertions alone.
   logic checks_on;
+  logic shifted_q;
 
-  assign checks_on = rst_n & rst_q1 & (&rst_q2);
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      shifted_q <= 1'b1;
+    end else if (!rst_q1) begin
+      shifted_q <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n & rst_q1 & (&rst_q2) & ~test_mode & ~shifted_q;
 
   // PORT BUNDLES
   logic [3:0]        req_valid;

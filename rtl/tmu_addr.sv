@@ -8,7 +8,7 @@ module tmu_addr (
   input  logic             phase_q,
   input  logic             split_busy,
   output logic             fe_hold,
-  output logic             ag_busy,      // AG1 or AG2 holds a lookup
+  output logic             ag_busy,      // AG1, AG2 or the split sequencer holds a lookup
 
   // DSC output register, lookup fields
   input  logic             dsc_valid,
@@ -320,7 +320,9 @@ module tmu_addr (
   assign tag_set_a = phase_q ? set_of(line_q[2][10:0]) : set_of(line[0][10:0]);
   assign tag_set_b = phase_q ? set_of(line_q[3][10:0]) : set_of(line[1][10:0]);
 
-  assign ag_busy = ag1_valid_q | valid_q;
+  // A split quad leaves AG1 empty while its sub-lookups wait for their slots, so the
+  // sequencer keeps the phase running until the last one has entered AG2.
+  assign ag_busy = ag1_valid_q | valid_q | split_q;
 
   // BUNDLE
   assign lk_valid = valid_q & phase_q;
