@@ -167,7 +167,7 @@ specification gives these cycles exactly, and the ports behave as below.
    * - ports
      - from cycle k + 2 until cycle m + 1
    * - ``reqN_ready``
-     - low, so no packet is accepted; high again at the earliest in cycle m + 2
+     - low, so no packet is accepted; high again at the earliest in cycle m + 3
    * - ``reqN_valid`` and the request fields
      - ignored, because ready is low
    * - ``retN_valid``

@@ -315,7 +315,7 @@ edge with ``rst_n`` low and edge m the first edge after it with ``rst_n`` high.
   request and response in flight. A descriptor write accepted before cycle k + 2
   is lost with the table. Every descriptor returns to
   zero, and the cache is emptied.
-- ``reqN_ready`` may be high again from cycle m + 2, and a packet can then be
+- ``reqN_ready`` may be high again from cycle m + 3, and a packet can then be
   taken in that same cycle.
 - The fill link is reset with the block. While ``rst_n`` is low the L1 returns
   its credit count to 4, ignores ``fill_req_valid`` and ``fill_rsp_credit``, and

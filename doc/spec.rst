@@ -68,8 +68,8 @@ and written flags decide whether their contents are used.
 The port side follows the earlier stage so that no port takes a transfer while
 the logic behind it is in reset. ``reqN_ready`` is low, and ``fill_rsp_valid``
 and credit pulses are ignored, while ``rst_q1`` or ``rst_q2`` is low. The
-resulting port timing (closed from cycle k + 2 to cycle m + 1) is given in the
-interface specification. The pass-through has no reset.
+resulting port timing (``reqN_ready`` closed from cycle k + 2 to cycle m + 2)
+is given in the interface specification. The pass-through has no reset.
 
 The minimum length of ``rst_n`` is 4 cycles. The reset path is the boundary
 flop plus one stage, so a low ``rst_n`` at edge k reaches every ``rst_q2`` copy
