@@ -128,10 +128,10 @@ Return protocol
 from flops. When it is high at an edge, core N must take a result in the next
 cycle if ``retN_valid`` is high then. Once a core raises ``retN_ready``, it must
 keep it high until a result has been delivered on its port. A result that
-several cores asked for is delivered to all of them in one cycle, after the
-first edge at which all of their readies were high. Until then the result
-waits, and a core that holds its ready low also holds back results for the
-other cores.
+several cores asked for is delivered to all of them in one and the same cycle,
+which follows an edge at which all of their readies were high. Until then the
+result waits, and a core that holds its ready low also holds back results for
+the other cores.
 
 Fill link
 ~~~~~~~~~

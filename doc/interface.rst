@@ -277,10 +277,10 @@ high only in a cycle that follows an edge at which ``retN_ready`` was high, and
 only for one cycle per result. Once ``retN_ready`` is high, the core must keep it
 high until a result is delivered on port N, that is until a cycle with
 ``retN_valid`` high has ended. It may then drop it. A result that several ports
-wait for is delivered to all of them in the cycle after the first edge at which
-all of their readies were high. Until then it waits, and the block stops taking
-new lookups once its pipeline is full. ``retN_tag`` and ``retN_data`` are
-meaningful only while ``retN_valid`` is high.
+wait for is delivered to all of them in one and the same cycle, which follows an
+edge at which all of their readies were high. Until then it waits, and the
+block stops taking new lookups once its pipeline is full. ``retN_tag`` and
+``retN_data`` are meaningful only while ``retN_valid`` is high.
 
 Fill protocol
 -------------
