@@ -45,12 +45,17 @@ are the kit's ``ICGx1_ASAP7_75t_R`` behind the ``tmu_icg`` wrapper, with ``SE``
 driven by ``test_mode`` so that every gate is open in shift. There is one gate
 per stage register group and region, some tens in all. Registers that carry a
 reset, and the port registers, stay on ``clk`` and hold through an enable. The
-return data and tag registers are the exception. Their gate opens for every
-result that the port waits for, ready or not, because they are read only with
-``retN_valid``, and ``retN_ready`` thus reaches only the valid bits and the
-stall registers. A gate's clock arrives well before the registers' mean, which
-the port budget counts from, so an input into a gate's enable would lose that
-difference (180 ps in the first layouts).
+exceptions are the descriptor table (see Reset) and three groups of port
+registers. The ingress entries are gated by an enable that takes
+``reqN_valid`` with the registered ready, and each beat slot of the fill buffer
+by one that takes ``fill_rsp_valid``. The return data and tag registers are
+gated too. Their gate opens for every result that the port waits for, ready or
+not, because they are read only with ``retN_valid``, and ``retN_ready`` thus
+reaches only the valid bits and the stall registers. A gate's clock arrives
+well before the registers' mean, which the port budget counts from, so an input
+into a gate's enable loses that difference (180 ps in the first layouts).
+Sign-off times the ingress and fill buffer enables against this early gate
+clock.
 
 Reset
 -----
@@ -59,11 +64,12 @@ Reset
 ``rst_q1``, a boundary flop at the south edge, and registers that once more into
 ``rst_q2``, which is cloned once per floorplan region. A register with a reset
 takes its reset value at each edge at which its copy of ``rst_q2`` is low. The
-reset wins over the stall enable, and every clock gate is forced open while its
-region's ``rst_q2`` is low. Only control state is reset: valid bits, pointers,
-counters, the stall and phase bits, the sequence counters and the descriptor
-table. Wide data registers and the SRAMs are not reset, because the valid bits
-and written flags decide whether their contents are used.
+reset wins over the stall enable. The descriptor table's clock gates are the
+only gates with a reset register behind them, and they are forced open while
+their region's ``rst_q2`` is low. Only control state is reset: valid bits,
+pointers, counters, the stall and phase bits, the sequence counters and the
+descriptor table. Wide data registers and the SRAMs are not reset, because the
+valid bits and written flags decide whether their contents are used.
 
 The port side follows the earlier stage so that no port takes a transfer while
 the logic behind it is in reset. ``reqN_ready`` is low, and ``fill_rsp_valid``
