@@ -289,14 +289,16 @@ A line request moves when ``fill_req_valid`` and ``fill_req_ready`` are both hig
 at a rising edge. ``fill_req_valid`` and ``fill_req_addr`` come from flip-flops,
 and an offered request is held until it is taken. No line is requested again
 while an earlier request for it is outstanding or its response is still in the
-fill buffer.
+fill buffer. At most 8 requests are taken and not yet answered at any time.
 
 The L1 returns lines in request order. Each line comes as two beats, beat 0
 (bytes 0 to 31) and then beat 1 (bytes 32 to 63), each in one cycle with
-``fill_rsp_valid`` high. Beats may be separated by idle cycles, also between the
-two beats of one line. The fill buffer holds 4 beats. The L1 starts with 4
-credits, spends one for each beat, and regains one for each cycle in which
-``fill_rsp_credit`` is high. It sends a beat only while it holds a credit. The
+``fill_rsp_valid`` high. Beat 0 may come as early as the cycle whose edge takes
+its request. Beats may be separated by idle cycles, also between the two beats
+of one line. The fill buffer holds 4 beats. The L1 starts with 4 credits,
+spends one for each beat, and regains one for each cycle in which
+``fill_rsp_credit`` is high. A credit may be spent in the cycle of the pulse
+that returns it. The L1 sends a beat only while it holds a credit. The
 block never pulses more credits than it has taken beats since reset.
 
 Reset
@@ -365,4 +367,5 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift
 ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at 100 MHz, and each of the 8
 chains shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains are of equal length
 within one flip-flop. The kit's scan flip-flops have only an inverting output,
-so a chain passes its data inverted when its length is odd.
+so a chain passes its data inverted when its length is odd. The state is
+undefined after scan shift until the next reset.
