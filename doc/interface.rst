@@ -342,7 +342,8 @@ Performance
      - value
      - limit
    * - hit latency, from the accepting cycle (0) to the cycle with
-       ``retN_valid`` high, without contention
+       ``retN_valid`` high, without contention (the block otherwise idle, the
+       lines resident, ``retN_ready`` high, no split and no bank conflict)
      - 13 cycles
      - 14 cycles
    * - quads accepted, quads offered on every port in every cycle with half of
@@ -357,8 +358,10 @@ A quad becomes a lookup unless it shares or attaches to another. A repeat can
 attach while its original is among the 4 most recent lookups and was created at
 most 6 unstalled cycles before it. A quad whose texels span more than two tile
 columns or more than two tile rows is split into four single-pixel lookups, and
-only one split quad is in flight at a time. Two pixels of one pass (pixels 0 and 1, or 2 and 3)
-that need different words of one bank cost one extra cycle.
+only one split quad is in flight at a time. Two pixels of one pass (pixels 0
+and 1, or 2 and 3) that need different words of one bank cost one extra cycle,
+and each such pass adds that cycle to the hit latency too (14 and 15 cycles
+with one and two such passes).
 
 Test ports
 ----------
