@@ -241,8 +241,9 @@ the cache being invisible except in timing.
      - they share one lookup when one of them leads a new lookup; each gets its
        own result on its own port, all in the same cycle
    * - a quad equal to one still in flight
-     - it may attach to the earlier lookup, unless its port already waits for
-       that lookup or the last descriptor write set ``no_attach``, in which
+     - it attaches to the earlier lookup, unless its port already waits for
+       that lookup, the earlier lookup is no longer open to attaching (see
+       Performance) or the last descriptor write set ``no_attach``, in which
        case it takes a lookup of its own; either way its result is the one
        computed from its own arrival
    * - a descriptor write between two quads
@@ -354,14 +355,15 @@ Performance
      - 1 every 2 cycles
      - 1 every 2 cycles
 
-A quad becomes a lookup unless it shares or attaches to another. A repeat can
-attach while its original is among the 4 most recent lookups and was created at
-most 6 unstalled cycles before it. A quad whose texels span more than two tile
-columns or more than two tile rows is split into four single-pixel lookups, and
-only one split quad is in flight at a time. Two pixels of one pass (pixels 0
-and 1, or 2 and 3) that need different words of one bank cost one extra cycle,
-and each such pass adds that cycle to the hit latency too (14 and 15 cycles
-with one and two such passes).
+A quad becomes a lookup unless it shares or attaches to another. A repeat on
+another port attaches while its original is among the 4 most recent lookups,
+was created at most 6 unstalled cycles before it and no descriptor write has
+passed arbitration since. A quad whose texels span more than two tile columns
+or more than two tile rows is split into four single-pixel lookups, and only
+one split quad is in flight at a time. Two pixels of one pass (pixels 0 and 1,
+or 2 and 3) that need different words of one bank cost one extra cycle, and
+each such pass adds that cycle to the hit latency too (14 and 15 cycles with
+one and two such passes).
 
 Test ports
 ----------
