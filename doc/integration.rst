@@ -147,9 +147,9 @@ Pass-through
 ~~~~~~~~~~~~
 
 ``pt_out`` in cycle t equals ``pt_in`` in cycle t - 2. The latency is exactly
-two cycles, in every cycle, through reset and stalls, and the bus has no reset
-or handshake of its own. The neighbour's L2 return path must count these two
-cycles.
+two cycles, in every cycle of functional mode, through reset and stalls, and
+the bus has no reset or handshake of its own. The neighbour's L2 return path
+must count these two cycles.
 
 Reset
 -----

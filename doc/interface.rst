@@ -329,8 +329,9 @@ edge with ``rst_n`` low and edge m the first edge after it with ``rst_n`` high.
 Pass-through
 ------------
 
-``pt_out`` in cycle t equals ``pt_in`` in cycle t - 2, in every cycle, through
-reset and stalls. Nothing else in the block reads or changes it.
+``pt_out`` in cycle t equals ``pt_in`` in cycle t - 2, in every cycle of
+functional mode, through reset and stalls. Nothing else in the block reads or
+changes it.
 
 Performance
 -----------
