@@ -5,10 +5,7 @@ EQCHECK = eqcheck
 THREADS = 8
 
 # SYNTHESIS
-# Two netlists: the base's, from the RTL before the ECO's change, which the
-# layout is built from, and the RTL's own, which the ECO is proved against.
 SYNTH_DIR = $(BUILD)/synth
-BASE_SYNTH_DIR = $(BUILD)/synth_base
 SYNTH_PARAMS = $(if $(PEND_DEPTH),PendDepth=$(PEND_DEPTH))
 synth_env = RTL_LIST=$(1)/rtl.f SYNTH_DIR=$(1) SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(THREADS)
 
@@ -23,7 +20,6 @@ $(1)/gelada_tmu.v: $(1)/rtl.f $(2) $$(SDC_FILES) tools/synth.tcl
 endef
 
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL_FILES)))
-$(eval $(call synthesis,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES)))
 
 # LAYOUT
 # ORFS runs each stage by its do- target; the stages' order and restarts
@@ -32,21 +28,20 @@ ORFS_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/base
 ORFS_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/base
 ORFS_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/base
 ECO_DONE = $(ORFS_RESULTS)/6_eco.done
-# The no-attach ECO's flow variant, whose layout the final checks judge
-FINAL_VARIANT = eco
-FINAL_RESULTS = $(BUILD)/flow/results/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_LOGS = $(BUILD)/flow/logs/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_REPORTS = $(BUILD)/flow/reports/asap7/gelada_tmu/$(FINAL_VARIANT)
-FINAL_DONE = $(FINAL_RESULTS)/6_final.done
+# The final checks judge the layout after the timing ECO.
+FINAL_RESULTS = $(ORFS_RESULTS)
+FINAL_LOGS = $(ORFS_LOGS)
+FINAL_REPORTS = $(ORFS_REPORTS)
+FINAL_DONE = $(ECO_DONE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # OpenSTA's warnings of a constraint that finds no object
 LAYOUT_LOG_FAULTS = STA-0138\|STA-0349\|STA-0351\|STA-0354\|STA-0361\|STA-0363\|STA-0366\|STA-0471
 
-$(ORFS_RESULTS)/1_synth.odb: $(BASE_SYNTH_DIR)/gelada_tmu.v $(SDC_FILES) flow/config.mk
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/gelada_tmu.v $(SDC_FILES) flow/config.mk
 	mkdir -p $(ORFS_RESULTS)
-	cp $(BASE_SYNTH_DIR)/gelada_tmu.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/gelada_tmu.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	@! grep -H "$(LAYOUT_LOG_FAULTS)" $(ORFS_LOGS)/1_*.log
@@ -65,33 +60,24 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 # held off and the scan outputs leave both designs.
 EQ_DIR ?= $(BUILD)/eqcheck
 EQ_ODB ?= $(ORFS_RESULTS)/3_place.odb
-# The base's layout is proved against the base RTL, the ECO's (EQ_REF=rtl)
-# against rtl/.
-EQ_REF ?= base
-# EQ_NAMES lists spare registers of an ECO with the RTL register each holds,
-# since the search finds no partner for a register of another name.
-EQ_NAMES ?=
-EQ_SYNTH_DIR = $(if $(filter rtl,$(EQ_REF)),$(SYNTH_DIR),$(BASE_SYNTH_DIR))
-EQ_RTL_FILES = $(if $(filter rtl,$(EQ_REF)),$(RTL_FILES),$(BASE_RTL_FILES))
 comma = ,
 space = $(eval) $(eval)
 EQ_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
 
-$(EQ_DIR)/in/ref.v: $(EQ_SYNTH_DIR)/gelada_tmu.v
+$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/gelada_tmu.v
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top gelada_tmu $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings --threads $(THREADS) \
-	  -o $@ $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	  -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	rm -rf $(EQ_DIR)/in/stages
-	cp -r $(EQ_SYNTH_DIR)/hints $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/stages
 
-$(EQ_DIR)/in/net.v: $(EQ_ODB) flow/write_netlist.tcl scripts/drop_ports.py scripts/eq_rename.py
+$(EQ_DIR)/in/net.v: $(EQ_ODB) flow/write_netlist.tcl scripts/drop_ports.py
 	mkdir -p $(EQ_DIR)/in
 	NETLIST_ODB=$< NETLIST_OUT=$(EQ_DIR)/layout.v $(LAYPNR) -exit flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	python3 scripts/drop_ports.py $(EQ_DIR)/layout.v $@ scan_out
-	$(if $(EQ_NAMES),python3 scripts/eq_rename.py $@ $(EQ_NAMES) $@.named && mv $@.named $@)
 
 $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v
 	printf '%s\n' \
@@ -198,23 +184,3 @@ $(ECO_DONE): $(ORFS_RESULTS)/6_final.gds flow/eco.tcl
 	touch $@
 
 eco-run: $(ECO_DONE)
-
-# NO-ATTACH ECO
-# A metal-only change on the base's repaired database, in a flow variant of
-# its own, whose final report, extraction and GDS come from the stock stages.
-ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT)
-
-$(FINAL_DONE): $(ECO_DONE) flow/eco_attach.tcl flow/eco_attach_nets.tcl
-	rm -rf $(FINAL_RESULTS) $(FINAL_LOGS) $(FINAL_REPORTS)
-	mkdir -p $(FINAL_RESULTS) $(FINAL_LOGS) $(FINAL_REPORTS)
-	$(ORFS_FINAL) run RUN_SCRIPT=flow/eco_attach.tcl RUN_LOG_NAME_STEM=6_eco_attach \
-	  ECO_BASE_ODB=$(abspath $(ORFS_RESULTS)/6_final.odb)
-	grep -q "eco_attach: .* nets routed again" $(FINAL_LOGS)/6_eco_attach.log
-	test ! -s $(FINAL_REPORTS)/6_eco_attach_drc.rpt || (echo "the ECO route left violations"; exit 1)
-	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
-	$(ORFS_FINAL) do-6_report do-gds
-	grep -q "No orphan cells" $(FINAL_LOGS)/6_1_merge.log
-	head -4 $(FINAL_REPORTS)/6_final_timing.rpt
-	touch $@
-
-eco-attach: $(FINAL_DONE)

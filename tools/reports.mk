@@ -5,7 +5,7 @@ OWN_THREADS = 4
 
 # STALL AND BROADCAST NETS
 # The routed database is reported with its SPEF, for example
-# make stall-report REPORT_ODB=$(FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef
+# make stall-report REPORT_ODB=$(FINAL_RESULTS)/6_final.odb REPORT_SPEF=$(FINAL_RESULTS)/6_final_SS.spef
 REPORT_ODB ?= $(ORFS_RESULTS)/3_place.odb
 REPORT_SPEF ?=
 STALL_DIR = $(OWN_DIR)/$(basename $(notdir $(REPORT_ODB)))

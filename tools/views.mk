@@ -5,15 +5,18 @@
 VIEWS_DIR = $(BUILD)/views
 VIEWS_THREADS = 2
 VIEWS_ODB = $(FINAL_RESULTS)/6_final.odb
-VIEWS_SPEF = $(FINAL_RESULTS)/6_final.spef
+# Sign-off's extraction, one SPEF a corner, as the final report reads it
+VIEWS_CORNERS = SS FF
+VIEWS_SPEF = $(FINAL_RESULTS)/6_final_$(1).spef
 VIEWS_LAYPNR = $(LAYPNR) -threads $(VIEWS_THREADS) -exit
 # ORFS prints each corner's library list. The call names make itself rather
 # than $(MAKE), so that make -n does not run the recipe that holds it.
 VIEWS_LIBS = $$(make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow \
                BUILD=$(BUILD) print-$(1)_LIB_FILES | sed 's/^[^:]*: //')
 
-VIEWS_DATABASE = $(addprefix $(VIEWS_DIR)/gelada_tmu,.lef .v .spef _pins.tsv)
+VIEWS_DATABASE = $(addprefix $(VIEWS_DIR)/gelada_tmu,.lef .v _pins.tsv)
 VIEWS = $(VIEWS_DIR)/gelada_tmu.gds $(VIEWS_DATABASE) \
+        $(VIEWS_DIR)/gelada_tmu_SS.spef $(VIEWS_DIR)/gelada_tmu_FF.spef \
         $(VIEWS_DIR)/gelada_tmu_SS.lib $(VIEWS_DIR)/gelada_tmu_FF.lib \
         $(VIEWS_DIR)/gelada_tmu_func.sdc $(VIEWS_DIR)/gelada_tmu_shift.sdc
 
@@ -34,26 +37,29 @@ $(VIEWS_DIR)/gelada_tmu.gds: $(VIEWS_ODB)
 	test $(FINAL_RESULTS)/6_final.gds -nt $(VIEWS_ODB) || (echo "6_final.gds is older than 6_final.odb"; exit 1)
 	cp $(FINAL_RESULTS)/6_final.gds $@
 
-$(VIEWS_DATABASE) &: $(VIEWS_ODB) $(VIEWS_SPEF) flow/views.tcl scripts/lef_obstructions.py
+$(VIEWS_DATABASE) &: $(VIEWS_ODB) flow/views.tcl scripts/lef_obstructions.py
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
 	  $(VIEWS_LAYPNR) flow/views.tcl > $(VIEWS_DIR)/logs/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/views.log; exit 1)
 	python3 scripts/lef_obstructions.py $(VIEWS_DIR)/gelada_tmu_abstract.lef $(VIEWS_DIR)/gelada_tmu.lef
-	cp $(VIEWS_SPEF) $(VIEWS_DIR)/gelada_tmu.spef
 
-# One session a corner, with that corner's libraries alone, because with both
-# loaded the fast model takes the slow clock-to-output times.
-$(VIEWS_DIR)/gelada_tmu_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) flow/views_liberty.tcl constraints/views.sdc constraints/common.sdc
+$(VIEWS_DIR)/gelada_tmu_%.spef: $(call VIEWS_SPEF,%)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# One session a corner, with that corner's libraries and SPEF alone, because
+# with both loaded the fast model takes the slow clock-to-output times.
+$(VIEWS_DIR)/gelada_tmu_%.lib: $(VIEWS_ODB) $(call VIEWS_SPEF,%) flow/views_liberty.tcl constraints/views.sdc constraints/common.sdc
 	mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_CORNER=$* VIEWS_LIBS="$(call VIEWS_LIBS,$*)" \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call VIEWS_SPEF,$*) VIEWS_CORNER=$* VIEWS_LIBS="$(call VIEWS_LIBS,$*)" \
 	  VIEWS_LIBERTY=$@.tmp $(VIEWS_LAYPNR) flow/views_liberty.tcl > $(VIEWS_DIR)/logs/liberty_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/liberty_$*.log; exit 1)
 	! grep -H "$(LAYOUT_LOG_FAULTS)" $(VIEWS_DIR)/logs/liberty_$*.log
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/gelada_tmu_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/views_sdc.tcl
+$(VIEWS_DIR)/gelada_tmu_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_ODB) $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner))) flow/views_sdc.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$< VIEWS_OUT=$@.tmp \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SS_SPEF=$(call VIEWS_SPEF,SS) VIEWS_FF_SPEF=$(call VIEWS_SPEF,FF) VIEWS_SDC=$< VIEWS_OUT=$@.tmp \
 	  VIEWS_SS_LIBS="$(call VIEWS_LIBS,SS)" VIEWS_FF_LIBS="$(call VIEWS_LIBS,FF)" \
 	  $(VIEWS_LAYPNR) flow/views_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1)
 	! grep -H "$(LAYOUT_LOG_FAULTS)" $(VIEWS_DIR)/logs/sdc_$*.log
@@ -68,7 +74,8 @@ views-check: $(VIEWS) $(VIEWS_MANIFEST) scripts/check_views.py
 
 # The check must fail on a pin left out of the LEF, on supply pins closed
 # off from the edge, on a model without the scan arcs, on a LEF that names no
-# commit, on a cut Liberty file and on a missing LEF.
+# commit, on a manifest without the FF extraction, on a cut Liberty file and
+# on a missing LEF.
 views-check-bad: $(VIEWS) $(VIEWS_MANIFEST) scripts/check_views.py tests/cases/lef_pin_missing.awk \
                  tests/cases/lef_supply_closed.awk tests/cases/liberty_scan_arcs_missing.awk
 	mkdir -p $(BUILD)/tests
@@ -86,6 +93,12 @@ views-check-bad: $(VIEWS) $(VIEWS_MANIFEST) scripts/check_views.py tests/cases/l
 	tail -n +2 $(VIEWS_DIR)/gelada_tmu.lef > $(BUILD)/tests/lef_unstamped.lef
 	$(VIEWS_CHECK) --lef $(BUILD)/tests/lef_unstamped.lef > $(BUILD)/tests/lef_unstamped.log 2>&1; \
 	  test $$? -eq 1 && grep "FAIL: .*lef_unstamped.lef: names no commit and layout" $(BUILD)/tests/lef_unstamped.log
+	rm -rf $(BUILD)/tests/no_FF_spef && mkdir -p $(BUILD)/tests/no_FF_spef
+	ln -s $(abspath $(VIEWS)) $(BUILD)/tests/no_FF_spef/
+	grep -v '^gelada_tmu_FF.spef' $(VIEWS_MANIFEST) > $(BUILD)/tests/no_FF_spef/$(notdir $(VIEWS_MANIFEST))
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/gelada_tmu.lef --manifest $(BUILD)/tests/no_FF_spef/$(notdir $(VIEWS_MANIFEST)) \
+	  > $(BUILD)/tests/no_FF_spef.log 2>&1; \
+	  test $$? -eq 1 && grep "FAIL: the manifest lists no gelada_tmu_FF.spef for the FF Liberty model" $(BUILD)/tests/no_FF_spef.log
 	head -c 3000000 $(VIEWS_DIR)/gelada_tmu_FF.lib > $(BUILD)/tests/cut_FF.lib
 	python3 scripts/check_views.py --netlist $(VIEWS_DIR)/gelada_tmu.v --lef $(VIEWS_DIR)/gelada_tmu.lef --manifest $(VIEWS_MANIFEST) \
 	  --slow $(VIEWS_DIR)/gelada_tmu_SS.lib --fast $(BUILD)/tests/cut_FF.lib --pins $(VIEWS_DIR)/gelada_tmu_pins.tsv \
@@ -93,21 +106,3 @@ views-check-bad: $(VIEWS) $(VIEWS_MANIFEST) scripts/check_views.py tests/cases/l
 	  test $$? -eq 2 && grep "cannot check: .*cut_FF.lib" $(BUILD)/tests/cut_liberty.log
 	$(VIEWS_CHECK) --lef $(BUILD)/tests/missing.lef > $(BUILD)/tests/missing_lef.log 2>&1; \
 	  test $$? -eq 2 && grep "cannot check: .*no such file" $(BUILD)/tests/missing_lef.log
-
-# ABSTRACT AGAINST THE BASE
-# A metal-only ECO moves no pin and no supply column, so the abstract of the
-# base's layout must equal the ECO's but for the stamp. The comparison must
-# fail on an abstract with one pin on the wrong edge.
-VIEWS_BASE_DIR = $(BUILD)/views_base
-
-views-lef-compare: $(VIEWS_DIR)/gelada_tmu.lef
-	$(MAKE) --no-print-directory $(VIEWS_BASE_DIR)/gelada_tmu.lef VIEWS_DIR=$(VIEWS_BASE_DIR) FINAL_RESULTS=$(ORFS_RESULTS)
-	grep -v '^#' $(VIEWS_BASE_DIR)/gelada_tmu.lef > $(VIEWS_BASE_DIR)/base_unstamped.lef
-	grep -v '^#' $(VIEWS_DIR)/gelada_tmu.lef > $(VIEWS_BASE_DIR)/eco_unstamped.lef
-	diff $(VIEWS_BASE_DIR)/base_unstamped.lef $(VIEWS_BASE_DIR)/eco_unstamped.lef > $(VIEWS_BASE_DIR)/lef.diff \
-	  || (head -20 $(VIEWS_BASE_DIR)/lef.diff; exit 1)
-	@echo "views-lef-compare: the ECO's abstract equals the base's ($$(wc -l < $(VIEWS_BASE_DIR)/eco_unstamped.lef) lines)"
-
-views-lef-compare-bad: views-lef-compare tests/cases/lef_pin_wrong_edge.py
-	python3 tests/cases/lef_pin_wrong_edge.py $(VIEWS_BASE_DIR)/eco_unstamped.lef $(VIEWS_BASE_DIR)/eco_wrong_edge.lef
-	! diff -q $(VIEWS_BASE_DIR)/base_unstamped.lef $(VIEWS_BASE_DIR)/eco_wrong_edge.lef
