@@ -282,7 +282,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the last routed database of the block
-(``6_final.odb`` and its SPEF) as it stands, without running any stage of the
+(``6_final.odb`` and its SPEF of each corner) as it stands, without running any stage of the
 layout again, and ``make signoff`` builds them after the sign-off run. The
 views are written to ``build/views``.
 
@@ -310,10 +310,10 @@ views are written to ``build/views``.
      - ``gelada_tmu.v``
      - the routed Verilog netlist, with scan chains in place and without tap,
        fill and decap cells
-   * - SPEF
-     - ``gelada_tmu.spef``
-     - parasitics extracted from the routed block, with the net names of the
-       netlist
+   * - SPEF SS, FF
+     - ``gelada_tmu_SS.spef``, ``gelada_tmu_FF.spef``
+     - parasitics extracted from the routed block at each Liberty model's
+       corner, with the net names of the netlist
    * - SDC
      - ``gelada_tmu_func.sdc``, ``gelada_tmu_shift.sdc``
      - the block's constraints for ``func`` and ``shift``
@@ -333,7 +333,7 @@ column is open from the north edge to the south edge, 1 um to each side, so
 that a cluster strap can be drawn onto the pin from outside.
 
 Each Liberty model is written in a session of its own, with only that
-corner's libraries loaded, because with both corners loaded the fast model
+corner's libraries and that corner's SPEF loaded, because with both corners loaded the fast model
 takes the slow clock-to-output times. The models are timed from
 ``constraints/views.sdc``, which leaves ``scan_en`` and ``test_mode`` free and
 leaves out the input driving cell. The model would otherwise count that cell
@@ -352,11 +352,16 @@ digits of both). ``gelada_tmu_manifest.tsv`` repeats the stamp and gives the
 sha256 of every view. The layout's sha256 is the one that sign-off lists among
 its inputs, so a view can be traced to its sign-off run.
 
-The SPEF view is the final report's extraction, and the netlist keeps the
-database's net names, so the two read together without a mismatch.
+The SPEF views are sign-off's extraction, which the final report also reads:
+OpenRCX with the platform's rules file, written once a corner
+(``6_final_SS.spef`` and ``6_final_FF.spef``). The rules file holds a single
+model, so the two carry the same parasitics. Each Liberty model is timed on
+its own corner's SPEF. The netlist keeps the database's net names, so it
+reads together with either SPEF without a mismatch.
 
 The SDC views are written by the layout tool from ``func.sdc`` and
-``shift.sdc`` on the routed block, with both corners loaded as in the layout.
+``shift.sdc`` on the routed block, with both corners and their SPEFs loaded
+as in the final report.
 The port budgets in them name the register nearest the mean clock arrival of
 the routed tree as their reference pin.
 

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = gelada_tmu
 export PLATFORM = asap7
 
 # SYNTHESIS
-export SYNTH_NETLIST_FILES = $(BUILD)/synth_base/gelada_tmu.v
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/gelada_tmu.v
 export SDC_FILE = constraints/flow.sdc
 export ASAP7_USE_VT = RVT LVT
 # The platform's default corner is the fast one.

@@ -11,7 +11,7 @@ foreach corner {SS FF} {
 }
 read_db $::env(VIEWS_ODB)
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(VIEWS_SPEF)
+  read_spef -corner $corner $::env(VIEWS_${corner}_SPEF)
 }
 
 set ::clock_tree_built 1

@@ -333,6 +333,11 @@ def check_stamps(args, faults):
     gds = [path for path in paths.values() if path.endswith(".gds")]
     if len(gds) != 1:
         faults.append(f"the manifest lists {len(gds)} GDS files, expected one")
+
+    # Each Liberty model comes with the extraction of its own corner.
+    for corner in ("SS", "FF"):
+        if f"{TOP}_{corner}.spef" not in digests:
+            faults.append(f"the manifest lists no {TOP}_{corner}.spef for the {corner} Liberty model")
     for view, path in paths.items():
         if path.endswith(".gds"):
             libname = gds_libname(path)

@@ -12,7 +12,8 @@ TOP = "gelada_tmu"
 TEXT_VIEWS = [
     (f"{TOP}.lef", "# ", ""),
     (f"{TOP}.v", "// ", ""),
-    (f"{TOP}.spef", "// ", ""),
+    (f"{TOP}_SS.spef", "// ", ""),
+    (f"{TOP}_FF.spef", "// ", ""),
     (f"{TOP}_SS.lib", "/* ", " */"),
     (f"{TOP}_FF.lib", "/* ", " */"),
     (f"{TOP}_func.sdc", "# ", ""),

@@ -1,4 +1,4 @@
-# CI judges the bench, the placement and their goals on the base's placed
+# CI judges the bench, the placement and their goals on the placed
 # layout, which has no drop figure, so it leaves out the drop goal.
 include = "signoff/gelada_tmu_block.toml"
 name = "gelada_tmu"
@@ -8,6 +8,6 @@ design = "design.json"
 def = "build/flow/results/asap7/gelada_tmu/base/3_place.def"
 
 [files]
-synth = "build/synth_base/gelada_tmu.v"
+synth = "build/synth/gelada_tmu.v"
 def = "$def"
 gds = "build/flow/results/asap7/gelada_tmu/base/6_final.gds"
