@@ -125,6 +125,15 @@ module gelada_tmu_tb;
   longint progress_cycle;
   bit     ret_ready_prev [4];
 
+  // SCAN SHIFT TRACKING
+  // Scan shift is a mode of its own and the state is undefined after it, so
+  // nothing is judged from the first cycle with test_mode high until a reset
+  // that starts after the shift has completed.
+  bit     shift_request;
+  bit     shift_blind;      // from the first shift cycle until that reset has completed
+  bit     shift_reset;      // a reset has started since the shift ended
+  longint shift_cycles;
+
   // CLOCK
   initial begin
     clk = 0;
@@ -149,6 +158,16 @@ module gelada_tmu_tb;
       cycle++;
       now_cycle = cycle;
 
+      // scan shift of this cycle
+      scan_en = shift_request;
+      test_mode = shift_request;
+      if (shift_request) begin
+        shift_blind = 1;
+        shift_reset = 0;
+        trusted = 0;
+        shift_cycles++;
+      end
+
       // reset of this cycle
       rst_n = !reset_request;
       if (!rst_n) begin
@@ -156,14 +175,18 @@ module gelada_tmu_tb;
           in_reset = 1;
           reset_seen = 1;
           reset_first = cycle;
+          if (shift_blind && !shift_request) begin
+            shift_reset = 1;
+          end
         end
       end else if (in_reset) begin
         in_reset = 0;
         reset_last = cycle;
       end
       closed = reset_seen && cycle >= reset_first + 3 && (in_reset || cycle <= reset_last + 1);
-      if (reset_seen && !in_reset && cycle >= reset_last + 2) begin
+      if (reset_seen && !in_reset && cycle >= reset_last + 2 && (!shift_blind || shift_reset)) begin
         trusted = 1;
+        shift_blind = 0;
       end
 
       // stimulus
@@ -186,11 +209,11 @@ module gelada_tmu_tb;
       scan_in = 8'(rng.below(256));
 
       // ports closed by the reset
-      if ((trusted || closed) && $isunknown({req_ready, ret_valid, fill_req_valid, fill_rsp_credit})) begin
+      if ((trusted || closed) && !shift_blind && $isunknown({req_ready, ret_valid, fill_req_valid, fill_rsp_credit})) begin
         fail($sformatf("unknown control output: req_ready %b ret_valid %b fill_req_valid %b fill_rsp_credit %b",
                        req_ready, ret_valid, fill_req_valid, fill_rsp_credit));
       end
-      if (closed) begin
+      if (closed && !shift_blind) begin
         if (req_ready != 0 || ret_valid != 0 || fill_req_valid || fill_rsp_credit) begin
           fail($sformatf("outputs not closed in reset (cycle %0d after rst_n fell): req_ready %b ret_valid %b fill_req_valid %b fill_rsp_credit %b",
                          cycle - reset_first, req_ready, ret_valid, fill_req_valid, fill_rsp_credit));
@@ -231,7 +254,7 @@ module gelada_tmu_tb;
 
       // fill link and pass-through
       l1.observe(cycle, rst_n, trusted && !closed, fill_req_valid, fill_req_addr, fill_rsp_credit);
-      pt.observe(pt_out);
+      pt.observe(pt_out, !shift_blind);
 
       // everything accepted before the reset acted is gone
       if (reset_seen && cycle == reset_first + 2) begin
@@ -1733,6 +1756,258 @@ module gelada_tmu_tb;
     cycles(2500);
     traffic(0);
     wait_idle();
+
+    split_idle();
+  endtask
+
+  // SPLIT QUADS ON AN IDLE BLOCK
+  // A split quad that reaches a block with nothing else in flight must be
+  // answered like any other quad, with no packet behind it. The textures are
+  // 32 x 32 texels (8 x 8 tiles) at bases aligned to 2^21 lines, so their 64
+  // lines fall into 64 different sets, and two textures fill both ways without
+  // an eviction. The bench's copy of the tags then tells which lines each
+  // case must request.
+  localparam int SplitLimit = 400;    // cycles for the quads of one case to be answered
+
+  desc_t split_tex [3];
+  int    split_cases;
+  int    split_quads;
+  int    split_failed;
+
+  // Pixels 8 texels apart along x (shape 0), along y (shape 1) or both
+  // (shape 2), so that the quad spans four tile columns or rows. Weights move
+  // by step from pixel to pixel.
+  function automatic packet_t split_quad(int index, int shape, int x, int y, int wx, int wy, int step);
+    bit [23:0] u [4];
+    bit [23:0] v [4];
+    for (int p = 0; p < 4; p++) begin
+      int px;
+      int py;
+      px = x + (shape == 1 ? 0 : 8 * p);
+      py = y + (shape == 0 ? 0 : 8 * p);
+      u[p] = coord(px, (wx + step * p) & 255);
+      v[p] = coord(py, (wy + 3 * step * p) & 255);
+    end
+    return quad_packet(index, pack4(u[0], u[1], u[2], u[3]), pack4(v[0], v[1], v[2], v[3]));
+  endfunction
+
+  function automatic packet_t split_random(int index);
+    int shape;
+    int x;
+    int y;
+    int wx;
+    int wy;
+    int step;
+    shape = int'(rng.below(3));
+    x = int'(rng.below(32));
+    y = int'(rng.below(32));
+    wx = int'(rng.below(256));
+    wy = int'(rng.below(256));
+    step = int'(rng.below(64));
+    return split_quad(index, shape, x, y, wx, wy, step);
+  endfunction
+
+  function automatic void split_textures();
+    for (int d = 1; d < 3; d++) begin
+      send(0, write_packet(d, split_tex[d]));
+    end
+  endfunction
+
+  // Quads q[i] offered on ports[i], delays[i] idle cycles after the port's
+  // previous packet, once the block is idle: every result delivered, no line
+  // outstanding and every credit back. Each must be answered within
+  // SplitLimit cycles, with the data that the scoreboard expects, and
+  // exactly the lines that the bench's copy of the tags lacks must be
+  // requested, each once.
+  task automatic split_case(packet_t q [$], int ports [$], int delays [$], string what);
+    bit [33:0] lines [$];
+    bit [33:0] needed [$];
+    bit [33:0] missing [$];
+    longint    results_before;
+    longint    groups_before;
+    longint    start;
+    bit        answered;
+    wait_idle(8);
+    for (int t = 0; t < 200 && l1.credits != 4; t++) begin
+      @(posedge clk);
+    end
+    if (l1.credits != 4) begin
+      fail($sformatf("split quad on an idle block, %s: the L1 holds %0d credits before the case", what, l1.credits));
+    end
+    foreach (q[i]) begin
+      quad_lines(shadow[q[i].desc], q[i], lines);
+      foreach (lines[j]) begin
+        bit known;
+        known = 0;
+        foreach (needed[k]) begin
+          if (needed[k] == lines[j]) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          needed.push_back(lines[j]);
+        end
+      end
+    end
+    foreach (needed[i]) begin
+      if (cache_way(needed[i]) < 0) begin
+        missing.push_back(needed[i]);
+      end
+    end
+    split_cases++;
+    split_quads += q.size();
+    l1.taken_lines.delete();
+    l1.logging = 1;
+    results_before = board.results;
+    groups_before = board.groups_closed;
+    foreach (q[i]) begin
+      send(ports[i], delayed(q[i], delays[i]));
+    end
+    start = cycle;    // the first quad is offered in the next cycle
+    answered = 0;
+    while (!answered && cycle - start < SplitLimit) begin
+      @(posedge clk);
+      answered = board.outstanding() == 0;
+      for (int p = 0; p < 4; p++) begin
+        if (!core[p].idle()) begin
+          answered = 0;
+        end
+      end
+    end
+    l1.logging = 0;
+    if (!answered) begin
+      fail($sformatf("split quad on an idle block, %s: %0d of %0d quads not answered within %0d cycles, %0d of %0d missing lines requested:%s",
+                     what, q.size() - int'(board.results - results_before), q.size(), SplitLimit,
+                     l1.taken_lines.size(), missing.size(), board.describe_live()));
+      split_failed++;
+      // a reset drops the quads, then the block starts again from an empty cache
+      apply_reset(4);
+      cache_clear();
+      split_textures();
+      wait_idle(8);
+      return;
+    end
+    if (board.results - results_before != q.size()) begin
+      fail($sformatf("split quad on an idle block, %s: %0d results for %0d quads", what,
+                     board.results - results_before, q.size()));
+    end
+    if (board.strict_merge && board.groups_closed - groups_before != 1) begin
+      fail($sformatf("split quad on an idle block, %s: %0d same-cycle groups closed, expected 1", what,
+                     board.groups_closed - groups_before));
+    end
+    foreach (needed[i]) begin
+      int seen;
+      int expected;
+      seen = 0;
+      foreach (l1.taken_lines[j]) begin
+        if (l1.taken_lines[j] == needed[i]) begin
+          seen++;
+        end
+      end
+      expected = cache_way(needed[i]) < 0 ? 1 : 0;
+      if (seen != expected) begin
+        fail($sformatf("split quad on an idle block, %s: line %h requested %0d times, expected %0d", what,
+                       needed[i], seen, expected));
+      end
+    end
+    if (l1.taken_lines.size() != missing.size()) begin
+      fail($sformatf("split quad on an idle block, %s: %0d lines requested, %0d missing", what,
+                     l1.taken_lines.size(), missing.size()));
+    end
+    foreach (needed[i]) begin
+      cache_use(needed[i]);
+    end
+    $display("BENCH split on idle, %s: %0d quads, %0d of %0d lines missing, last result %0d cycles after the first offer",
+             what, q.size(), missing.size(), needed.size(), board.last_delivery - start - 1);
+  endtask
+
+  task automatic split_one(int port, packet_t q, string what);
+    packet_t qs [$];
+    int      ports [$];
+    int      delays [$];
+    qs.push_back(q);
+    ports.push_back(port);
+    delays.push_back(0);
+    split_case(qs, ports, delays, what);
+  endtask
+
+  task automatic split_idle();
+    packet_t q;
+    packet_t first;
+    packet_t qs [$];
+    int      ports [$];
+    int      delays [$];
+    split_cases = 0;
+    split_quads = 0;
+    split_failed = 0;
+    set_ready(READY_ALWAYS);
+    l1_timing(4, 12, 0, 0, 0, 100);
+    apply_reset(4);
+    cache_clear();
+    split_tex[1] = make_desc(fresh_base(), 5, 5, 0, 0);
+    split_tex[2] = make_desc(fresh_base(), 5, 5, 0, 0);
+    split_textures();
+
+    // x0 = 1, 9, 17 and 25: tile columns 0, 2, 4 and 6 of tile row 0
+    q = quad_packet(1, pack4(24'd394, 24'd2442, 24'd4490, 24'd6538), pack4(24'd394, 24'd394, 24'd394, 24'd394));
+    split_one(0, q, "first quad after the reset, miss");
+    split_one(0, q, "the same quad, hit");
+
+    // every port, a miss and then a hit of the same quad, in columns and in rows
+    for (int p = 0; p < 4; p++) begin
+      q = split_quad(1, 0, 1 + (p % 2), 4 * (p + 1) + 1, 17 * p, 200 - 9 * p, 0);
+      split_one(p, q, $sformatf("port %0d, four tile columns, miss", p));
+      split_one(p, q, $sformatf("port %0d, four tile columns, hit", p));
+      q = split_quad(1, 1, 4 * (p + 2) + 2, 3, 40 + p, 90 + p, 7);
+      split_one(p, q, $sformatf("port %0d, four tile rows, miss", p));
+      split_one(p, q, $sformatf("port %0d, four tile rows, hit", p));
+    end
+
+    // more than 16 in a row, so that a lookup id lost by each would show
+    for (int i = 0; i < 20; i++) begin
+      split_one(i % 4, split_random(1), $sformatf("run of 20, quad %0d", i));
+    end
+
+    // one quad on all four ports in one cycle, answered in one cycle
+    board.strict_merge = 1;
+    for (int i = 0; i < 2; i++) begin
+      qs.delete();
+      ports.delete();
+      delays.delete();
+      q = split_quad(2, 2, 5, 2, 77, 33, 19);
+      for (int p = 0; p < 4; p++) begin
+        qs.push_back(q);
+        ports.push_back(p);
+        delays.push_back(0);
+      end
+      split_case(qs, ports, delays, i == 0 ? "same quad on four ports, miss" : "same quad on four ports, hit");
+    end
+    board.strict_merge = 0;
+
+    // a second split quad behind a first one, in the same cycle or 1 to 3
+    // cycles later, on another port or queued on the same port
+    first = split_random(2);
+    for (int i = 0; i < 12; i++) begin
+      qs.delete();
+      ports.delete();
+      delays.delete();
+      if (i % 4 != 3) begin
+        first = split_random(2);
+      end
+      qs.push_back(first);
+      qs.push_back(split_random(2));
+      ports.push_back(i % 4);
+      ports.push_back(i % 3 == 0 ? i % 4 : (i + 1 + i % 3) % 4);
+      delays.push_back(0);
+      delays.push_back(i % 4);
+      split_case(qs, ports, delays, $sformatf("pair %0d, second on port %0d %0d cycles behind the first on port %0d",
+                                              i, ports[1], delays[1], ports[0]));
+    end
+
+    $display("BENCH split on idle: %0d cases, %0d quads, %0d not answered", split_cases, split_quads, split_failed);
+    if (split_cases != 52) begin
+      fail($sformatf("split quads on an idle block: %0d cases run, expected 52", split_cases));
+    end
   endtask
 
   // RESET
@@ -1771,6 +2046,59 @@ module gelada_tmu_tb;
       cycles(200);
       traffic(0);
       wait_idle();
+    end
+
+    scan_shifts();
+  endtask
+
+  // SCAN SHIFT
+  // Random traffic, then 300 cycles of scan shift with rst_n high and
+  // scan_in random, then functional mode, a reset and checked traffic
+  // again. The cores keep offering throughout. Nothing is judged from the
+  // first shift cycle until the reset has completed, and everything that was
+  // outstanding is dropped at that reset.
+  task automatic scan_shifts();
+    for (int i = 0; i < 4; i++) begin
+      int length;
+      int gap;
+      for (int d = 0; d < 4; d++) begin
+        send(d, write_packet(d, random_desc()));
+      end
+      l1_timing(10, 60, 0, 6, 2, 80);
+      set_ready(READY_RANDOM, 60);
+      traffic(1);
+      cycles(int'(rng.range(100, 300)));
+      @(posedge clk);
+      shift_request = 1;
+      $display("BENCH scan shift %0d from cycle %0d, 300 cycles, with %0d quads outstanding and %0d lines in flight",
+               i, cycle + 1, board.outstanding(), l1.responses.size());
+      repeat (300) begin
+        @(posedge clk);
+      end
+      shift_request = 0;
+      $display("BENCH scan shift %0d ended with cycle %0d", i, cycle);
+
+      // 0 to 6 functional cycles, then a reset of 4 to 8 cycles
+      gap = 2 * i;
+      length = 4 + (i % 2) * int'(rng.range(1, 4));
+      repeat (gap) begin
+        @(posedge clk);
+      end
+      reset_request = 1;
+      repeat (length) begin
+        @(posedge clk);
+      end
+      reset_request = 0;
+      wait_trusted();
+      for (int d = 0; d < 4; d++) begin
+        send(d, write_packet(d, random_desc()));
+      end
+      cycles(300);
+      traffic(0);
+      wait_idle();
+    end
+    if (shift_cycles != 1200) begin
+      fail($sformatf("scan shift: %0d cycles in shift, expected 1200", shift_cycles));
     end
   endtask
 
@@ -2241,6 +2569,10 @@ module gelada_tmu_tb;
     workload_repeat = 0;
     scan_en = 0;
     test_mode = 0;
+    shift_request = 0;
+    shift_blind = 0;
+    shift_reset = 0;
+    shift_cycles = 0;
     rst_n = 0;
     req_valid = 0;
     ret_ready = 0;

@@ -30,10 +30,11 @@ package tmu_pt_pkg;
     endfunction
 
     // pt_out has no reset, so it is judged from the third cycle on, also
-    // before the first reset.
-    function void observe(bit [287:0] pt_out);
+    // before the first reset. judge is low from scan shift until the reset
+    // after it has completed.
+    function void observe(bit [287:0] pt_out, bit judge);
       cycles++;
-      if (cycles >= 3) begin
+      if (cycles >= 3 && judge) begin
         checked++;
         if (pt_out !== sent[2]) begin
           fail($sformatf("pt_out %h, expected pt_in of two cycles before %h", pt_out, sent[2]));
