@@ -9,7 +9,7 @@ BENCH_FILES   := tb/tmu_tb_pkg.sv tb/tmu_core_model.sv tb/tmu_l1_model.sv tb/tmu
                  tb/tmu_pt_checker.sv tb/gelada_tmu_tb.sv
 BENCH_PERIOD  ?= 1
 
-.PHONY: xcheck bench no-attach-bad
+.PHONY: xcheck bench no-attach-bad split-idle-bad shift-checks-bad
 
 # Four-state run: no control output may be unknown once the reset has acted.
 $(SIM_DIR)/xcheck.f: $(SIM_RTL) $(SIM_MODELS) tb/xcheck_tb.sv
@@ -73,3 +73,41 @@ no-attach-bad: $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
 	  +period_ns=$(BENCH_PERIOD) > $(NO_ATTACH_BAD_DIR)/no_attach.log 2>&1
 	grep -m 1 '^BENCH FAIL cycle' $(NO_ATTACH_BAD_DIR)/no_attach.log
 	grep '^BENCH FAIL: .* in run no_attach' $(NO_ATTACH_BAD_DIR)/no_attach.log
+
+# The addressing run must fail on a copy of the RTL whose split sequencer does
+# not keep the phase running, so that a split quad on an otherwise idle block
+# is never answered. The sed must change the copy, or the target fails.
+SPLIT_IDLE_BAD_DIR = $(SIM_DIR)/split_idle_bad
+
+split-idle-bad: $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	rm -rf $(SPLIT_IDLE_BAD_DIR)
+	mkdir -p $(SPLIT_IDLE_BAD_DIR)/rtl
+	cp $(SIM_RTL) $(SPLIT_IDLE_BAD_DIR)/rtl/
+	sed -i 's/assign ag_busy = ag1_valid_q | valid_q | split_q;/assign ag_busy = ag1_valid_q | valid_q;/' $(SPLIT_IDLE_BAD_DIR)/rtl/tmu_addr.sv
+	! cmp -s rtl/tmu_addr.sv $(SPLIT_IDLE_BAD_DIR)/rtl/tmu_addr.sv
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(SPLIT_IDLE_BAD_DIR)/,$(SIM_RTL)) $(BENCH_FILES) > $(SPLIT_IDLE_BAD_DIR)/bench.f
+	-poppy sim -f $(SPLIT_IDLE_BAD_DIR)/bench.f --top gelada_tmu_tb --seed $(SIM_SEED) +test=addressing \
+	  +period_ns=$(BENCH_PERIOD) > $(SPLIT_IDLE_BAD_DIR)/addressing.log 2>&1
+	grep -m 1 '^BENCH FAIL cycle [0-9]*: split quad on an idle block, .* not answered within' $(SPLIT_IDLE_BAD_DIR)/addressing.log
+	grep '^BENCH FAIL: .* in run addressing' $(SPLIT_IDLE_BAD_DIR)/addressing.log
+
+# The reset run must fail on a copy of the RTL whose assertions stay on in
+# scan shift: its first failed assertion must come inside a shift, between the
+# lines that the bench prints at its start and at its end. The sed must change
+# the copy, or the target fails.
+SHIFT_CHECKS_BAD_DIR = $(SIM_DIR)/shift_checks_bad
+
+shift-checks-bad: $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	rm -rf $(SHIFT_CHECKS_BAD_DIR)
+	mkdir -p $(SHIFT_CHECKS_BAD_DIR)/rtl
+	cp $(SIM_RTL) $(SHIFT_CHECKS_BAD_DIR)/rtl/
+	sed -i '/assign checks_on = /s/ & ~test_mode & ~shifted_q;/;/' $(SHIFT_CHECKS_BAD_DIR)/rtl/gelada_tmu.sv
+	! cmp -s rtl/gelada_tmu.sv $(SHIFT_CHECKS_BAD_DIR)/rtl/gelada_tmu.sv
+	printf '%s\n' $(SIM_MODELS) $(addprefix $(SHIFT_CHECKS_BAD_DIR)/,$(SIM_RTL)) $(BENCH_FILES) > $(SHIFT_CHECKS_BAD_DIR)/bench.f
+	! poppy sim -f $(SHIFT_CHECKS_BAD_DIR)/bench.f --top gelada_tmu_tb --seed $(SIM_SEED) +test=reset \
+	  +period_ns=$(BENCH_PERIOD) > $(SHIFT_CHECKS_BAD_DIR)/reset.log 2>&1
+	awk 'found && NR == found + 1 { print } \
+	  /^BENCH scan shift [0-9]* from cycle/ { shifting = 1; if (!found) start = $$0 } \
+	  /^BENCH scan shift [0-9]* ended/ { shifting = 0 } \
+	  /ProcAssertFail/ && !any { any = 1; if (shifting) { found = NR; print start; print } } \
+	  END { exit !found }' $(SHIFT_CHECKS_BAD_DIR)/reset.log
