@@ -247,7 +247,7 @@ bench-signoff: $(PLACED_DEF)
 # CI: function checks, the bench and the four-state check in the simulator,
 # the flow through global placement with its own checks, equivalence of the
 # placed netlist with the RTL, and the early sign-off run.
-ci: model-test bench no-attach-bad xcheck place spares-check spares-check-bad bench-signoff fpcheck-bad equivalence early
+ci: model-test bench no-attach-bad split-idle-bad shift-checks-bad xcheck place spares-check spares-check-bad bench-signoff fpcheck-bad equivalence early
 
 # OWN TARGET CHECKS
 # Targets of the specification that sign-off does not measure. Each *-bad
