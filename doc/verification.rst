@@ -156,7 +156,8 @@ Checkers
        credits again
    * - pass-through
      - ``pt_out`` equals ``pt_in`` of two cycles before, in every cycle from the
-       third on, through resets and stalls
+       third on, through resets and stalls, except from a scan shift until the
+       reset after it has completed
    * - watchdogs
      - no result for 4000 cycles while quads are outstanding, a run longer than
        200,000 cycles, or traffic that does not drain, fails
@@ -262,6 +263,11 @@ acted nothing but ``pt_out`` is judged. The L1 model drops its responses and
 returns to 4 credits while ``rst_n`` is low. The cores keep offering through a
 reset, so a packet is taken in the first cycle a port is ready again.
 
+The state is undefined after scan shift, so from the first cycle with
+``test_mode`` high nothing is judged, ``pt_out`` and the closed ports
+included, until cycle *m* + 2 of a reset that starts after the shift. That
+reset drops the outstanding results as any other does.
+
 Runs
 ----
 
@@ -329,12 +335,22 @@ bench must keep compiling there too.
      - 160 descriptors: widths 1 to 4096 with raw fields 13 and 15, heights 1
        to 4096 with raw field 14, all wrap modes, bases near 2^34, extreme and
        near-boundary coordinates. Then bank conflicts in one or both passes and
-       split quads, and random traffic rich in both
+       split quads, and random traffic rich in both. Then, from a reset, 52
+       cases of split quads on 32 x 32 textures, each offered to an otherwise
+       idle block with nothing behind it: a miss and a hit of the same quad on
+       every port, 20 in a row, one quad on four ports in one cycle, and a
+       second split quad behind a first. Each quad must be answered within 400
+       cycles with the expected data, and exactly the lines that the bench's
+       copy of the tags lacks are requested, once each
    * - ``+test=reset``
      - R6: 12 resets in mid-traffic, 8 of them of the minimum length of 4
        cycles, with slow fills outstanding and cores offering through the
        reset, so the first packet after it is taken in the first ready cycle
-       and misses
+       and misses. Then four scan shifts of 300 cycles in mid-traffic, with
+       ``rst_n`` high and ``scan_in`` random, each followed by 0 to 6
+       functional cycles and a reset: no RTL assertion may fire, the bench
+       judges nothing from the first shift cycle until that reset has
+       completed, and the traffic after it is checked as usual
    * - ``+test=no_attach``
      - 72 repeats 1 to 6 cycles behind their original on another port, each
        answer held to its cycle (see Attach defeature). They follow the
@@ -395,7 +411,10 @@ leaves one credit flop unreset makes it fail.
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. Both are held at 0, and ``scan_in`` is random.
+- The function of scan shift. The ``reset`` run enters it only to check
+  that no RTL assertion fires there and that a reset brings the block back;
+  every other run holds ``scan_en`` and ``test_mode`` at 0, and ``scan_in``
+  is random.
 - Which quads share or attach, except in the directed same-cycle groups and
   the repeats of the ``no_attach`` run. The workload figures show the effect
   of sharing on throughput, with attaching allowed.
