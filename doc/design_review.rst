@@ -8,7 +8,10 @@ the specification was written, by the same method. Rows P1 to P10 come from a
 review of the release 1.2 power grid, against the requirements and the plan
 alone. Row A1 is the finding behind the one RTL change after the freeze.
 Rows U1 to U19 come from a review of the release 1.3 spare-cell and ECO
-plans, against the requirements, the specification and the plan alone.
+plans, against the requirements, the specification and the plan alone; the
+sections that they cite are those of the specification at commit d2ebbca,
+where that ECO is built. Rows B1 to B3 come from a review of release 1.3 at
+its ports.
 Each fix is stated in the specification. Severity is high where the
 block hangs or returns wrong data, medium where a budget, the floorplan or a
 stated figure fails, and low where a figure or a statement was only
@@ -381,3 +384,42 @@ imprecise. Every cover is marked planned until its run exists.
      - low
      - Commit, utilizations and the release outline's regions go into the specification.
      - reading at the release commit
+   * - B1
+     - A split quad reaches an otherwise idle block (one quad on port 0 of a
+       32 x 32 texture, U = {394, 2442, 4490, 6538}, V = 394, nothing after
+       it). At the AG2 edge that finds the split, AG1 and AG2 fall empty while
+       the split sequencer holds the quad, so ``pipe_empty`` is 1 and the
+       phase rests at 1. The sequencer counts the four sub-lookups off, AG2
+       never loads one, and the quad is never answered. After 16 such quads
+       no lookup id is left.
+     - high
+     - ``ag_busy`` includes ``split_q``, so the phase runs while the sequencer
+       holds a quad (specification, Slots and phase). The other terms of
+       ``pipe_empty`` were read for state held only in a sequencer, and none
+       was found.
+     - +test=addressing (52 split quads, each on an idle block), make
+       split-idle-bad
+   * - B2
+     - Random traffic, then scan shift (``scan_en`` = ``test_mode`` = 1) with
+       ``rst_n`` high. Every clock gate opens and every register loads its
+       chain neighbour, and the RTL's assertions (``tmu_tag`` compare valid
+       bits, ``tmu_arb`` one-hot write heads) fire within two cycles, which
+       stops any simulation of the RTL in test mode.
+     - low
+     - The assertions stay off from a cycle with ``test_mode`` high until a
+       reset has completed. The flag that remembers the shift feeds the
+       assertions alone and is not in the netlist.
+     - +test=reset (four shifts in mid-traffic, then a reset and checked
+       traffic), make shift-checks-bad
+   * - B3
+     - The hand-off SPEF, both Liberty models, both SDC views and the stall
+       report read the flow's stock extraction, which reads 9.6% more
+       capacitance than the per-corner extraction behind the final report and
+       sign-off, so the delivered views and the recorded stall slacks were not
+       those of the signed figures.
+     - medium
+     - The views and the stall report read the per-corner SPEFs, each Liberty
+       model its own corner's, and a SPEF view is delivered for each corner
+       (integration notes, Hand-off views).
+     - make views-check (views-check-bad on a manifest without the FF SPEF),
+       make stall-report in make signoff

@@ -160,7 +160,9 @@ three cycles later in phase 0. Descriptor writes and attaches pass ARB in either
 phase.
 
 While no ingress head is valid, ARB, DSC, AG1, AG2, TCMP, BANK, FH and RET
-hold no lookup, no split quad is in flight, no pending entry is valid and no
+hold no lookup, no split quad is in flight (from the AG2 edge at which it is
+found to need a split until RET delivers its result, also while its
+sub-lookups wait in the split sequencer), no pending entry is valid and no
 fill line waits or installs, ``phase_q`` is held at 1. A quad that arrives
 at an idle block therefore issues in its first ARB cycle.
 
@@ -671,10 +673,9 @@ mean arrival at every corner.
 
 Signals use M1 to M7. The power grid is given under Power grid below.
 
-Scan uses 8 chains of equal length within one flop, 2,192 or 2,193 flops each
-at 17,542 flops in the base and 17,543 after the no-attach ECO, which puts
-its register on chain 6 (see No-attach ECO). Each chain takes one of eight strips from west to east and
-is stitched by placement, and once the clock tree is built its flops are put
+Scan uses 8 chains of equal length within one flop for the 17,543 flops:
+chains 0 to 6 hold 2,193 flops and chain 7 holds 2,192. Each chain takes one
+of eight strips from west to east and is stitched by placement, and once the clock tree is built its flops are put
 in order leaf by leaf along the same path, so that a scan link rarely crosses
 leaves and needs no hold buffer. Chain inputs and outputs are on the south
 edge.
@@ -739,7 +740,7 @@ to 139.329 um).
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells are placed in the base layout so that small logic fixes after the
+Spare cells are placed in the layout so that small logic fixes after the
 base layers are fixed need only metal. The usual fixes are a gate in a cone, an
 inverter or buffer on a net, a hold buffer and a register. Each island holds one
 cell of each kind below, all RVT, 16 cells and 1.82 um2.
@@ -779,116 +780,30 @@ at SS, the distance costs a patch a few ps.
 Inputs are tied to the island's tie-low cell and outputs are left open. The
 gates and tie nets are dont_touch. The flops are not, because the tree
 builder stops on a dont_touch register, so they are kept off the tree by
-their tied clock pins instead. No spare is on a scan chain or a clock net in
-the base. The spares are created in a scripted step after global placement
+their tied clock pins instead. No spare is on a scan chain or a clock net.
+The spares are created in a scripted step after global placement
 (flow/spares.tcl) and legalized with the rest of the cells. They add
-109 um2 to the cell area. After detailed placement the base's cells and
-macros take 15,863 um2 of the 28,785 um2 core (55.1%), and 15,754 um2
-(54.7%) without the spares. In the routed base every row point lies within
-17.1 um of a cell of each kind.
+109 um2 to the cell area. After detailed placement the cells and macros take
+15,933 um2 of the 28,785 um2 core (55.4%), and 15,824 um2 (55.0%) without
+the spares. In the routed layout every row point lies within 17.1 um of a
+cell of each kind.
 
-No-attach ECO
--------------
+Metal-only ECOs
+---------------
 
-The ``no_attach`` bit (interface specification, Descriptor fields) is added
-to the base layout by a metal-only change, as on a block whose base layers
-are fixed.
+A logic fix after the base layers are fixed is mapped by hand onto the spare
+cells nearest its cone, and only the nets that it changes are routed again,
+globally in incremental mode and then in detail. No cell is added, removed or
+moved, and the fill stays. Sign-off then judges the result with a frozen table
+against the routed DEF before the change (base layers, pins, pin order,
+outline and the clock tree unchanged, and no change on M8, M9, V7 and V8), and
+with the new RTL's netlist as files.synth, so that equiv and rtl prove the
+patch.
 
-Base
-~~~~
-
-The base is the layout of the RTL as it was at release 1.2, with the spare
-cells. The RTL change is held in eco/no_attach.patch, and the base RTL is
-rebuilt from a copy of rtl/ with that patch taken back out, so a clean
-checkout builds both. The base's netlist is byte-identical to release 1.2's.
-The base goes through the whole flow and its own timing ECO, and its routed
-DEF is the start of the frozen check.
-
-Patch
-~~~~~
-
-Synthesis of the new RTL gives ``no_attach_q`` a next-state gate and one more
-input on the gates that open RRB entries. The patch maps the same logic onto
-15 spare cells. The register and its next state take the island nearest the
-RRB open gates, the next-state gate of ``applied_q[0]`` and the drivers of
-the tapped nets (island 38 in the release layout). The spare flop holds
-``no_attach_q`` in the RTL's polarity, and the data bit, which arrives last,
-passes one gate:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 44
-
-   * - spare
-     - output
-     - inputs
-   * - SDFHx1
-     - QN = not ``no_attach_q``
-     - D below; clock of ``applied_q[0]``; scan enable and scan input from
-       the chain neighbour
-   * - NOR2x1
-     - load and rst
-     - load_n, reset_n
-   * - AOI21x1
-     - not load and rst
-     - load on both A inputs, reset_n
-   * - INVx1
-     - q
-     - QN
-   * - AO22x1
-     - D = rst and (load ? bit : q)
-     - bit and the NOR2; q and the AOI21
-   * - BUFx4
-     - QN for the far loads
-     - QN; drives the entry gates and the next flop's scan input
-   * - NAND2x1 and INVx4, one pair an entry
-     - gated rrb_new of the entry
-     - rrb_new, the buffered QN
-
-The nets are found by the registers that the RTL names: bit is the D net of
-``u_arb.out_key_q[140]`` (``data_key`` bit 140 is u bit 44), load and load_n
-are the load enable of ``u_arb.applied_q[0]``, which loads on every write
-that passes ARB, and its inverse, and reset_n is the QN of
-``u_reset.rst_q2[0]``. rrb_new of entry e is the output of the gate that
-drives the enable of ``u_arb.g_rrb[e].u_icg.u_cell``. The script stops when
-any of them is not found in exactly the expected form.
-
-rrb_new of an entry also feeds the pointer logic, which the RTL advances on
-every alloc whether an entry opens or not. Each load of rrb_new is therefore
-classed by the registers behind it. Loads of the key clock gate, valid, age
-and mask move to the gated copy, and the pointer's loads stay on rrb_new. One
-inverter serves both in the release layout: it moves, and its pointer load
-takes a spare INVx1 on rrb_new. Each entry's NAND2 and INVx4 come from the
-island nearest its open gate, because rrb_new arrives late (alloc is an
-arbitration result) and the INVx4 drives the entry's seven loads with a sharp
-edge.
-
-The register joins one of the two 2,192-flop chains after the flop of that
-chain nearest the island, so the chains hold 2,193 and 2,192 flops after it,
-17,543 in all. It takes that flop's scan enable net. Its clock is the leaf
-of ``applied_q[0]``, a free-running register of the same loop, since a leaf
-behind a clock gate would lose loads, and the clock report then counts one
-more sink.
-
-Routing and checks
-~~~~~~~~~~~~~~~~~~
-
-The script (flow/eco_attach.tcl) reads the base's repaired routed database,
-connects the spares, takes the wires off the nets whose pins changed, and
-routes them again, globally in incremental mode and then in detail. No cell is
-added, removed or moved, and the fill stays. The router can still move some
-neighbouring wires; the frozen check counts them. The final report,
-extraction and GDS run on the result in a flow variant of its own.
-
-The own equivalence job renames the spare flop after the RTL register that it
-holds (flow/eco_attach.tcl writes the pair), because the search finds no
-partner for a register of another name. Sign-off's equiv pairs it unaided.
-
-Sign-off's frozen table compares the result with the base's routed DEF:
-base layers, pins, pin order and outline unchanged, the clock tree with the
-one added sink, and no change on M8, M9, V7 and V8. files.synth is the new
-RTL's netlist, so equiv and rtl prove the patch. Setup and hold are closed
-with spare cells only.
+Release 1.3 added the ``no_attach`` bit this way, with 15 spares of one island
+and its neighbours (flow/eco_attach.tcl, flow/eco_attach_nets.tcl and
+eco/no_attach.patch, which run at commit d2ebbca). The layout is now built
+from rtl/, which holds the bit, so the build no longer runs them.
 
 Budgets
 -------
@@ -985,11 +900,13 @@ off the enables of the return clock gates, whose clocks arrive 170 to 180 ps
 before the port budget's reference. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
 
-The RTL has changed once after the freeze, at commit 2156c8f, in ``tmu_arb``
-only, to add the ``no_attach`` defeature bit (see Arbitration, merge and
+The RTL has changed twice after the freeze. Commit 2156c8f, in ``tmu_arb``
+only, adds the ``no_attach`` defeature bit (see Arbitration, merge and
 attach). Attaching is safe only while the 6-cycle RRB window keeps the
 requester-table write ahead of RET's read of that id, as argued for mutant 94
 in the verification note (Mutant survivors). No proof covers that argument, so
 a production block carries a bit to switch attaching off (design review,
-row A1). The change enters the layout by the metal-only ECO above (No-attach
-ECO), on a base that keeps release 1.2's RTL.
+row A1). Commit 5f5fd33 keeps the phase running while a split quad waits in
+the split sequencer (design review, row B1), and keeps the RTL's assertions
+off after scan shift until a reset has completed (row B2), which changes no
+netlist. The layout is built from rtl/ with both changes.
