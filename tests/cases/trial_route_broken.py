@@ -16,11 +16,13 @@ text, unrouted = re.subn(r"(^    - req0_valid \( u_tmu req0_valid \) \( \S+ QN \
 net = re.search(r"^    - pt_in\[5\] .*?;", text, re.S | re.M)
 if unrouted != 1 or not net:
     sys.exit("trial_route_broken: req0_valid or pt_in[5] not found in the routed DEF")
-pushed = re.sub(r"\+ ROUTED M4 \( (\d+) (\d+) \) \( (\d+) \* \)",
-                lambda match: f"+ ROUTED M4 ( {match.group(1)} {match.group(2)} ) ( {int(match.group(3)) + 2000} * )",
+# The first horizontal M4 segment of the net ends at the block's pin.
+pushed = re.sub(r"(\+ ROUTED|NEW) M4 \( (\d+) (\d+) \) \( (\d+) \* \)",
+                lambda match: f"{match.group(1)} M4 ( {match.group(2)} {match.group(3)} ) "
+                              f"( {int(match.group(4)) + 2000} * )",
                 net.group(0), count=1)
 if pushed == net.group(0):
-    sys.exit("trial_route_broken: no M4 segment at the start of pt_in[5]")
+    sys.exit("trial_route_broken: no horizontal M4 segment in pt_in[5]")
 text = text[:net.start()] + pushed + text[net.end():]
 open(path, "w").write(text)
 
