@@ -62,7 +62,7 @@ deliver ``clk`` to the block's pin early by that amount, so that the port
 registers switch with the cores' and the L1's flops. Every output comes from a
 flop, and no path runs combinationally from an input to an output.
 
-.. list-table:: Clock insertion delay of the release 1.3 layout
+.. list-table:: Clock insertion delay of the release 1.4 layout
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -72,23 +72,23 @@ flop, and no path runs combinationally from an input to an output.
      - FF
    * - model's clock tree path at the smallest input transition, min and
        max (rise / fall)
-     - 306.4 / 319.3, 383.7 / 403.0 ps
+     - 311.8 / 328.3, 408.7 / 435.7 ps
      -
-     - 165.2 / 169.1, 212.3 / 220.2 ps
+     - 170.6 / 175.2, 229.8 / 237.2 ps
    * - arrival at the 17,543 registers, from the clock report
-     - 406.1 to 444.2 ps
-     - 280.0 to 312.7 ps
-     - 208.9 to 241.8 ps
+     - 427.5 to 471.4 ps
+     - 297.7 to 334.9 ps
+     - 224.5 to 258.5 ps
    * - mean arrival at the registers
-     - 423.9 ps
-     - 296.5 ps
-     - 225.1 ps
+     - 445.6 ps
+     - 313.9 ps
+     - 240.1 ps
 
 The clock report drives ``clk`` through a BUFx4 as the block's SDC does, and
 the models are written without a driving cell, which accounts for most of the
-difference between the two rows. The port registers lie within 18.5 ps of
-their mean at SS (15.0 at TT, 15.7 at FF), and skew at the registers is 38.1,
-32.7 and 32.8 ps at SS, TT and FF.
+difference between the two rows. The port registers lie within 24.8 ps of
+their mean at SS (20.0 at TT, 17.5 at FF), and skew at the registers is 43.8,
+37.2 and 34.0 ps at SS, TT and FF.
 
 .. list-table:: Functional port budgets (delay outside the block)
    :header-rows: 1
@@ -198,16 +198,16 @@ Test
 Scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``, of equal length
 within one flop. In functional mode ``scan_en`` and ``test_mode`` are 0. In scan
 shift both are 1, and ``clk`` runs at 100 MHz. ``test_mode`` holds every clock
-gate open. Chains 0 to 5 hold 2,193 flops and chains 6 and 7 hold 2,192, in
-the routed netlist. Chains 0 to 5 invert from input to
-output and 6 and 7 do not. The order of the flops within a chain follows the
+gate open. Chains 0 to 6 hold 2,193 flops and chain 7 holds 2,192, in the
+routed netlist of the release 1.4 layout. Chains 0 to 6 invert from input to
+output and chain 7 does not. The order of the flops within a chain follows the
 clock leaves of the built tree, so a pattern generator must read the chains
 from the routed netlist, not from the placed one. ``make scan-sim`` traces and
 flushes every chain of the final netlist.
 
-Shift runs at 100 MHz, with 3.0 ns outside the block on every port. The shift
-paths inside the block have 6,445.8 ps of setup slack at SS and the hold slack
-of the functional mode (+9.0 ps at FF). ``scan_en`` and ``test_mode`` are held
+Shift runs at 100 MHz, with 3.0 ns outside the block on every port. On the
+release 1.4 layout the shift paths inside the block have 6,435.5 ps of setup
+slack at SS and the hold slack of the functional mode (+6.8 ps at FF). ``scan_en`` and ``test_mode`` are held
 at 1 by case analysis in the shift SDC, so their own timing at the switch
 between shift and capture is given by the models: both Liberty models carry
 setup and hold arcs from ``clk`` for ``scan_in``, ``scan_en`` and
@@ -262,10 +262,11 @@ The specification's static drop limit is 2% per rail, and the drops of the
 levels add. The block takes at most 1.0% (7.0 mV of 0.7 V) from its M9 pins
 to any pin inside, at sign-off's workload and corner, and sign-off judges
 that share as a goal. The cluster grid and everything above it keep the
-other 1.0% (7.0 mV) from the bumps to the block's pins. Release 1.2's grid uses 0.533% (3.73 mV, VSS) and 0.517% (3.62 mV, VDD), at
-the tag macros, within its share (runs/ir_share.rst), and release 1.3 keeps
-it (0.533% on the worse rail). Release 1.1's grid used
-1.73% and left 0.27% (1.9 mV) for the cluster.
+other 1.0% (7.0 mV) from the bumps to the block's pins. The grid of
+release 1.2 and later uses 0.533% (3.73 mV, VSS) and 0.517% (3.62 mV, VDD),
+at the tag macros, within its share (runs/ir_share.rst; the same figures on
+the release 1.4 layout). Release 1.1's grid used 1.73% and left 0.27%
+(1.9 mV) for the cluster.
 
 For the cluster's own IR analysis, each of the four data macros draws 4 mW and
 each of the four tag macros 1.5 mW at 1 GHz.
@@ -273,9 +274,10 @@ each of the four tag macros 1.5 mW at 1 GHz.
 Power
 -----
 
-On the workload run of the routed netlist at 1 GHz and TT, the block draws
-68.2 mW: 44.7 mW in the eight macros (with their budget above), 3.9 mW in the
-clock tree, 8.7 mW in registers, 10.9 mW in logic, and 1.08 mW of it leakage. These
+On the workload run of the routed netlist of release 1.4 at 1 GHz and TT, the
+block draws 68.3 mW: 44.7 mW in the eight macros (with their budget above),
+4.0 mW in the clock tree, 8.6 mW in registers, 10.9 mW in logic, and 1.08 mW
+of it leakage. These
 figures are estimates (see below), and leakage at SS was not measured.
 
 Hand-off views
