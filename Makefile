@@ -191,9 +191,10 @@ ir-share-bad: $(IR_DIR)/VSS.sp scripts/ir_share.py tests/cases/ir_voltage_off.aw
 # A run writes all its window files before the deck starts, so the windows of
 # 252 seeds were read from runs stopped early on the release 1.3 layout. Each
 # seed below was the one that added most windows at its turn, and none of
-# them is covered by the others. They check 329 of the 330 windows, because
-# windows over the banks are seldom drawn, so the script still fails. The draw
-# moves with the layout: check the union again on each new layout.
+# them is covered by the others. They checked 329 of the 330 windows there
+# and 327 on the release 1.4 layout, because windows over the banks are seldom
+# drawn and the draw moves with the layout, so the script still fails. Check
+# the union again on each new layout.
 DRC_SEEDS = 1 5 13 1007 60 15 18 51 17 8 11 24 84 21 30 119 72 213 63 29 12 36 110 138 202
 DRC_SWEEP_DIRS = $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
 PYTHON_EXE ?= python3

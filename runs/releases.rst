@@ -5,8 +5,24 @@ Each release is a commit of the block with ``make signoff`` run in a clean
 clone and the sign-off command's release run on the same build. The records
 of each release give the report lines.
 
-Release 1.3 (candidate)
------------------------
+Release 1.4
+-----------
+
+Release 1.4 is commit 0323c04 (runs/release_1_4.rst). It mends two faults of
+the RTL at commit 5f5fd33 (a split quad lost on an idle pipeline, and the
+RTL's assertions firing in scan shift), each with a case of the testbench
+that fails before the mend, and times the hand-off views and the stall
+report on the per-corner extraction that sign-off reads. The block is laid
+out again from rtl/ with the ``no_attach`` register in place, so release
+1.3's metal-only ECO leaves the build (it runs at d2ebbca). ``make signoff``
+in a clean clone gave SIGNOFF OPEN and the release run SIGNOFF FAIL on the
+four audit-bound checks only.
+The DRC sweep by seed checks 327 of the 330 windows with 0 violations
+(runs/drc_sweep.rst); two windows inside bank 1 and one on the north edge
+were not drawn.
+
+Release 1.3
+-----------
 
 The candidate is commit d2ebbca (runs/release_1_3.rst). It carries the
 ``no_attach`` defeature bit, the one RTL change after the freeze, into the
