@@ -69,7 +69,7 @@ macros' IR budgets to their workload power.
 | SLVT share | at most 28% of cells | 0% | `make vt-share` |
 | scan | 8 balanced chains | 8 chains: seven of 2,193 flops and one of 2,192, each flushed in simulation of the final netlist; the 60 idle spare flops on none | `make scan-sim` |
 | spare cells | about 1% of cells, each kind within about 15 um | 960 in 60 islands (16 kinds), 1.09% of placed logic cells, every row point within 17.1 um of each kind | `make spares-check` |
-| metal-only ECO | no cell added, removed or moved; supply layers held | shown in release 1.3 on the no_attach change: 0 added, removed, resized or moved; 37 nets routed again on M1 to M7; M8, M9, V7, V8 unchanged (runs/release_1_3.rst, commit d2ebbca). The release 1.4 layout is built from rtl/ and carries no ECO | sign-off (frozen) at d2ebbca |
+| metal-only ECO | no cell added, removed or moved; supply layers held | shown in release 1.3 on the no_attach change: 0 added, removed, resized or moved; 37 nets routed again on M1 to M7; M8, M9, V7, V8 unchanged (runs/release_1_3.rst, commit d2ebbca). The release 1.4 layout is built from rtl/ and carries no metal-only ECO | sign-off (frozen) at d2ebbca |
 | stall and broadcast nets | met, no added stage | worst slack 154.0 ps (stall clones, depth 3), 143.7 ps (descriptor copies), 643.8 ps (weights), on the SS extraction of sign-off; 110 nets, 0 late | `make stall-report` |
 | equivalence | proved | placed and routed netlists equal to rtl/ (equivalence step); sign-off's equiv proves all 17,543 registers, and its rtl check passes | make signoff |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, pin order | built from the release layout and stamped with commit 0323c04 and the DEF's sha256; each Liberty model timed on its own corner's SPEF of sign-off's extraction (OpenRCX, as the final report reads it), one SPEF view a corner; `make views-check` passes | `make views views-check` |
@@ -125,8 +125,9 @@ Open, as listed in signoff/pending with reason and stand-in:
 
 The test command is `make ci`, which CI runs through `.ci/run`.
 `make ci` passed through `.ci/run` in a clean clone with an empty HOME on
-commit 0323c04 in 10 minutes 57 seconds, beside a `make signoff` run; later
-commits change the README, run records and documents. Besides the bench, it
+commit 13b610e in 10 minutes 41 seconds, and on the release commit 0323c04
+in 10 minutes 57 seconds beside a `make signoff` run; later commits change
+the README only. Besides the bench, it
 runs `no-attach-bad`, `split-idle-bad` and `shift-checks-bad` (the
 `no_attach`, `addressing` and `reset` runs must fail on a copy of the RTL
 with one mend taken out), the placement with `spares-check` and
